@@ -1,0 +1,24 @@
+// Two-port register file, fakeregfile_64x64 macro on one clock
+module regfile_64x64 (
+    input  logic          clk,
+    input  logic          write,
+    input  logic [5:0]    write_addr,
+    input  logic [63:0]   write_data,
+    input  logic          read,
+    input  logic [5:0]    read_addr,
+    output logic [63:0]   read_data
+);
+
+    fakeregfile_64x64 u_macro (
+        .wclk      (clk),
+        .wen_in    (write),
+        .waddr_in  (write_addr),
+        .wdata_in  (write_data),
+        .wmask_in  ({64{1'b1}}),
+        .rclk      (clk),
+        .ren_in    (read),
+        .raddr_in  (read_addr),
+        .rdata_out (read_data)
+    );
+
+endmodule

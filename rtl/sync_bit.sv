@@ -1,0 +1,23 @@
+// Two-flop synchronizer for one level signal
+module sync_bit #(
+    parameter logic RESET_VALUE = 1'b0
+) (
+    input  logic clk,
+    input  logic reset,
+    input  logic d,
+    output logic q
+);
+
+    logic meta;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            meta <= RESET_VALUE;
+            q <= RESET_VALUE;
+        end else begin
+            meta <= d;
+            q <= meta;
+        end
+    end
+
+endmodule
