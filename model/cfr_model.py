@@ -271,3 +271,245 @@ def transform_reference(x, twiddle_table):
 
 def output_positions():
     return [bitrev12(q) for q in range(N)]
+
+
+# Configuration and tables as loaded over the ring
+
+@dataclass
+class Config:
+    iterations: int = 4
+    step: int = 0x4000
+    clip: list = field(default_factory=lambda: [0x2000] * 4)
+    count: list = field(default_factory=lambda: [0] * 4)
+    lane_enable: int = 3
+    tables_valid: int = 1
+
+    def registers(self):
+        """Register words 0x000..0x00F as written by the host."""
+        words = [0] * 16
+        words[0x0] = (self.lane_enable & 3) | ((self.tables_valid & 1) << 4)
+        words[0x1] = self.iterations & 7
+        words[0x2] = self.step & 0xFFFF
+        for p in range(4):
+            words[0x8 + p] = (self.clip[p] & 0xFFFF) | ((self.count[p] & 0xFF) << 16)
+        return words
+
+    @classmethod
+    def from_registers(cls, words):
+        return cls(iterations=words[0x1] & 7, step=words[0x2] & 0xFFFF,
+                   clip=[words[0x8 + p] & 0xFFFF for p in range(4)],
+                   count=[(words[0x8 + p] >> 16) & 0xFF for p in range(4)],
+                   lane_enable=words[0x0] & 3, tables_valid=(words[0x0] >> 4) & 1)
+
+    def snapshot(self, profile):
+        """Values a symbol keeps from its map_start tone, clamped as the registers store them."""
+        return {"iterations": min(self.iterations, MAX_ITERATIONS),
+                "step": self.step & 0xFFFF,
+                "clip": self.clip[profile] & 0xFFFF,
+                "count": min(self.count[profile], MAX_TONES)}
+
+
+@dataclass
+class Tables:
+    twiddle: list
+    phase: list
+    kernel: list
+    map: list
+
+    def lines(self):
+        return [f"{w:016x}" for w in self.twiddle + self.phase + self.kernel + self.map]
+
+
+# Symbol reception
+
+def frame_words(tones):
+    """Frame buffer contents of one slot: words[quarter][address] as 128-bit integers."""
+    words = [[0] * 256 for _ in range(4)]
+    for t, value in enumerate(tones):
+        quarter, offset = t >> 10, t & 1023
+        words[quarter][offset >> 2] |= pack_complex(value) << (32 * (offset & 3))
+    return words
+
+
+class Receiver:
+    """Packer rules for one lane: which tone beats form symbols and which are dropped."""
+
+    def __init__(self):
+        self.state = "idle"
+        self.expected = 0
+        self.symbols = []
+        self.dropped = 0
+        self._profile = 0
+        self._tones = []
+
+    def tone(self, start, index, profile, value):
+        if self.state == "receiving":
+            if not start and index == self.expected:
+                self._tones.append(value)
+                self.expected += 1
+                if self.expected == N:
+                    self.symbols.append((self._profile, self._tones))
+                    self.state = "complete"
+                return
+            self.dropped += 1
+            self.state = "idle"
+        elif self.state == "complete":
+            self.state = "idle"
+            if not start:
+                self.dropped += 1
+                return
+
+        if start and index == 0:
+            self.state = "receiving"
+            self._profile = profile
+            self._tones = [value]
+            self.expected = 1
+
+
+# Reserved-tone list and merge
+
+def build_list(words, profile, count):
+    """Merge-order list of (tone, rank) for the first count map entries of a profile."""
+    entries = [(map_tone(words, profile, k), k) for k in range(count)]
+    return sorted(entries, key=lambda entry: (entry[0] & 1023, entry[0] >> 10))
+
+
+def prefetch(entries):
+    """Fetch cycle of every need and whether its value comes too late."""
+    count = len(entries)
+    needs = [(tone & 1023) + QUARTER * half for half in (0, 1) for tone, _ in entries]
+    fetch = []
+    for r in range(2 * count):
+        cycle = -PREFETCH_DEPTH
+        if r > 0:
+            cycle = max(cycle, fetch[r - 1] + 1)
+        if r >= PREFETCH_DEPTH:
+            cycle = max(cycle, needs[r - PREFETCH_DEPTH] + 1)
+        fetch.append(cycle)
+    late = [fetch[r] + FETCH_LATENCY > needs[r] for r in range(2 * count)]
+    return fetch, late
+
+
+def merge(tones, entries, values, late):
+    """Spectra that the two halves of a pass read, with late values as zero."""
+    halves = []
+    for half in (0, 1):
+        x = [tuple(v) for v in tones]
+        for j, (tone, _) in enumerate(entries):
+            x[tone] = (0, 0) if late[half * len(entries) + j] else values[j]
+        halves.append(x)
+    return halves
+
+
+# Peak search and excess
+
+def peak_search(samples, clip):
+    """Up to eight (q, position, sample, mag) above the clip level, largest first.
+
+    samples are in output order; equal magnitudes keep the earlier sample.
+    """
+    limit = clip * clip
+    found = []
+    for q, (i, qv) in enumerate(samples):
+        mag = i * i + qv * qv
+        if mag > limit:
+            found.append((q, bitrev12(q), (i, qv), mag))
+    found.sort(key=lambda peak: (-peak[3], peak[0]))
+    return found[:PEAKS]
+
+
+def excess(sample, clip):
+    mag = sample[0] * sample[0] + sample[1] * sample[1]
+    r = isqrt(mag)
+    # A clip level of 0 would give f = 65536, beyond the 16-bit range, so it is held at 65535.
+    f = min(((r - clip) << 16) // r, 65535)
+    return (rnd(sample[0] * f, 16), rnd(sample[1] * f, 16))
+
+
+# Reserved-tone updater
+
+def accumulate(tone, peaks, phase_table):
+    """Exact sum over the peaks of cmul(e, conj(W(tone*n))) with each term rounded."""
+    acc_re = acc_im = 0
+    for position, e in peaks:
+        c, s = twiddle((tone * position) % N, phase_table)
+        term = cmul(e, (c, -s), saturate=False)
+        acc_re += term[0]
+        acc_im += term[1]
+    return acc_re, acc_im
+
+
+def scaled_weight(weight, step):
+    return (rnd(weight[0] * step, 16), rnd(weight[1] * step, 16))
+
+
+def update(values, entries, peaks, kernel, profile, step, phase_table):
+    """New reserved-tone values after one gap.
+
+    peaks is a list of (position, excess); values and entries are in merge order.
+    """
+    result = list(values)
+    for j, (tone, rank) in enumerate(entries):
+        acc = accumulate(tone, peaks, phase_table)
+        kmu = scaled_weight(kernel_weight(kernel, profile, rank), step)
+        delta = (sat16(rnd(acc[0] * kmu[0] - acc[1] * kmu[1], 9)),
+                 sat16(rnd(acc[0] * kmu[1] + acc[1] * kmu[0], 9)))
+        result[j] = (sat16(values[j][0] - delta[0]), sat16(values[j][1] - delta[1]))
+    return result
+
+
+# One symbol through a lane
+
+def papr_db(samples):
+    mags = [i * i + q * q for i, q in samples]
+    mean = sum(mags) / len(mags)
+    if mean == 0:
+        return 0.0
+    return 10 * math.log10(max(mags) / mean)
+
+
+@dataclass
+class SymbolResult:
+    samples: list
+    positions: list
+    overrun: bool
+    papr_before: float
+    papr_after: float
+    passes: list
+
+
+def run_passes(tones, profile, snapshot, tables, iterations):
+    twiddle_table = words_table(tables.twiddle)
+    phase_table = words_table(tables.phase)
+    entries = build_list(tables.map, profile, snapshot["count"])
+    _, late = prefetch(entries)
+    values = [(0, 0)] * len(entries)
+    passes = []
+
+    for _ in range(iterations):
+        first, second = merge(tones, entries, values, late)
+        samples = transform(first, twiddle_table, second)
+        found = peak_search(samples, snapshot["clip"])
+        peaks = [(position, excess(sample, snapshot["clip"]))
+                 for _, position, sample, _ in found]
+        values = update(values, entries, peaks, tables.kernel, profile,
+                        snapshot["step"], phase_table)
+        passes.append({"peaks": found, "excess": peaks, "values": values})
+
+    first, second = merge(tones, entries, values, late)
+    samples = transform(first, twiddle_table, second)
+    return samples, any(late), passes
+
+
+def lane_symbol(tones, profile, config, tables):
+    """Final-pass samples in output order with their positions, overrun flag and PAPR."""
+    snapshot = config.snapshot(profile)
+    samples, overrun, passes = run_passes(tones, profile, snapshot, tables,
+                                          snapshot["iterations"])
+    if snapshot["iterations"] == 0:
+        before = samples
+    else:
+        before, _, _ = run_passes(tones, profile, snapshot, tables, 0)
+    return SymbolResult(samples=samples, positions=output_positions(), overrun=overrun,
+                        papr_before=papr_db(before), papr_after=papr_db(samples),
+                        passes=passes)
