@@ -52,8 +52,10 @@ module cfr_kernel_unit #(
     logic [63:0]           macro_read_data;
     logic [KERNEL_LATENCY-1:0][LANES-1:0] valid;
     logic                  half_read;
+    logic                  half_macro;
     logic                  half_data;
     logic [15:0]           step_read;
+    logic [15:0]           step_macro;
     logic [15:0]           step_data;
     logic [63:0]           read_data;
 
@@ -116,10 +118,16 @@ module cfr_kernel_unit #(
 
     assign kernel_weight_valid = valid[KERNEL_LATENCY-1];
 
+    // half and step follow the read through the macro
+    always_ff @(posedge gated_clk) begin
+        half_macro <= half_read;
+        step_macro <= step_read;
+        half_data <= half_macro;
+        step_data <= step_macro;
+    end
+
     // read register
     always_ff @(posedge gated_clk) begin
-        half_data <= half_read;
-        step_data <= step_read;
         read_data <= macro_read_data;
     end
 
