@@ -8,4 +8,4 @@ cases:
 	$(PYTHON) $(MODEL_DIR)/gen_cases.py
 
 model-test:
-	$(PYTHON) -m pytest -q $(MODEL_DIR)/../tests/model
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(MODEL_DIR)/../tests/model
