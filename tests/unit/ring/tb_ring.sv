@@ -122,6 +122,31 @@ module tb_ring;
         end
     end
 
+    // A metastable first stage can take a changed input one cycle late. We let every
+    // synchronizer of the crossings do so at random, at most one cycle for each change,
+    // so that events launched by one ring edge reach the core in different cycles.
+    `define SYNC_JITTER(clock, path, held) \
+        logic held = 1'b0; \
+        always @(posedge clock) begin \
+            if (path.d !== path.meta && !held && $urandom_range(0, 1) == 0) begin \
+                automatic logic old = path.meta; \
+                held = 1'b1; \
+                #0.01; \
+                force path.meta = old; \
+                @(negedge clock); \
+                release path.meta; \
+            end else begin \
+                held = 1'b0; \
+            end \
+        end
+
+    `SYNC_JITTER(clk, dut.u_config_cdc.u_request_sync, config_request_held)
+    `SYNC_JITTER(ring_clk, dut.u_config_cdc.u_acknowledge_sync, config_acknowledge_held)
+    `SYNC_JITTER(ring_clk, dut.u_status_cdc.u_request_sync, status_request_held)
+    `SYNC_JITTER(clk, dut.u_status_cdc.u_acknowledge_sync, status_acknowledge_held)
+    `SYNC_JITTER(clk, dut.u_table_cdc.u_request_sync, table_request_held)
+    `SYNC_JITTER(ring_clk, dut.u_table_cdc.u_acknowledge_sync, table_acknowledge_held)
+
     // table writes seen on the core side
     logic [74:0] core_tables [$];
 
@@ -620,11 +645,11 @@ module tb_ring;
         int late_starts = 0;
         int offset;
         $display("writable race");
-        for (int round = 0; round < 120; round++) begin
+        for (int round = 0; round < 200; round++) begin
             register_write(CONTROL, 32'h13);
             wait_status(5, 1'b1);
             repeat ($urandom_range(0, 90)) @(posedge clk);
-            offset = $urandom_range(0, 3);
+            offset = $urandom_range(0, 3) == 0 ? $urandom_range(0, 3) : 1;
             fork
                 register_write(CONTROL, 32'h03);
                 begin
