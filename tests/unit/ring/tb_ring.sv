@@ -578,26 +578,37 @@ module tb_ring;
         check_copy();
     endtask
 
-    // Reset of either domain at every clk cycle of a configuration or table transfer.
+    task automatic reset_pulse(input int which);
+        if (which == 0)
+            ring_reset_pulse();
+        else if (which == 1)
+            core_reset_pulse();
+        else
+            fork
+                ring_reset_pulse();
+                core_reset_pulse();
+            join
+    endtask
+
+    // Reset of either domain or both at every clk cycle of a configuration or table
+    // transfer.
     task automatic test_reset_sweep();
         int delay;
-        logic core_side;
+        int which;
+        int written_and_counted = 0;
         logic [63:0] word;
         $display("reset in each cycle of a transfer");
-        for (int kind = 0; kind < 4; kind++) begin
-            core_side = kind[0];
+        for (int kind = 0; kind < 6; kind++) begin
+            which = kind % 3;
             for (delay = 0; delay < 72; delay += 1) begin
-                if (kind < 2) begin
+                if (kind < 3) begin
                     fork
                         register_write(STEP, 32'($urandom));
                         begin
                             @(posedge dut.u_config_cdc.request);
                             repeat (delay) @(posedge clk);
                             #0.05;
-                            if (core_side)
-                                core_reset_pulse();
-                            else
-                                ring_reset_pulse();
+                            reset_pulse(which);
                         end
                     join
                 end else begin
@@ -612,30 +623,30 @@ module tb_ring;
                             @(posedge dut.u_table_cdc.request);
                             repeat (delay) @(posedge clk);
                             #0.05;
-                            if (core_side)
-                                core_reset_pulse();
-                            else
-                                ring_reset_pulse();
+                            reset_pulse(which);
                         end
                     join
                 end
                 wait_ring_release();
                 wait_status(5, 1'b1);
                 check_copy();
-                if (kind >= 2) begin
+                if (kind >= 3) begin
                     if (core_tables.size() > tables_before + 1)
                         fail("table word written twice");
                     if (core_tables.size() == tables_before + 1 && core_tables[$] != {3'd2, 8'(delay), word})
                         fail("table word corrupted by a reset");
-                    if (core_side) begin
+                    if (which == 1) begin
                         register_read(TABLE_DROPS, data);
                         if (core_tables.size() == tables_before && int'(data) != drops + 1)
                             fail($sformatf("table word lost and not counted, delay %0d", delay));
+                        written_and_counted += int'(core_tables.size() != tables_before && int'(data) != drops);
                         register_write(STATUS, 32'h100);
                     end
                 end
             end
         end
+        $display("%0d table words written by the core and also counted as abandoned",
+                 written_and_counted);
     endtask
 
     // Tables valid cleared while lane 0 starts a symbol. The start lands in the cycles
