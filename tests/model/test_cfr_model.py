@@ -183,6 +183,16 @@ def test_prefetch_one_quarter_from_cycle_zero():
     assert fetch[15] == -1 and fetch[16] == 1 and fetch[128] == 113
 
 
+def test_prefetch_supports_any_one_quarter_map():
+    rng = np.random.default_rng(9)
+    for trial in range(200):
+        quarter = int(rng.integers(0, 4))
+        count = int(rng.integers(1, 129))
+        tones = sorted(rng.choice(range(1024 * quarter, 1024 * quarter + 1024), count, replace=False).tolist())
+        _, late = model.prefetch(entries_of(tones))
+        assert not any(late), tones
+
+
 def test_prefetch_six_full_values_of_n_overrun():
     # 24 tones on n = 10..15 keep within 24 per 16 consecutive n, but the
     # value for need 18 is fetched in cycle 13 and needed in cycle 14.
