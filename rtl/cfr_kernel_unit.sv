@@ -131,30 +131,30 @@ module cfr_kernel_unit #(
         read_data <= macro_read_data;
     end
 
-    // partial products, weight times each byte of the step
+    // partial products, weight times each nibble of the step
     logic signed [15:0] weight_real;
     logic signed [15:0] weight_imag;
-    logic signed [24:0] real_low;
-    logic signed [24:0] real_high;
-    logic signed [24:0] imag_low;
-    logic signed [24:0] imag_high;
+    logic signed [3:0][20:0] real_part;
+    logic signed [3:0][20:0] imag_part;
 
     assign weight_real = half_data ? read_data[47:32] : read_data[15:0];
     assign weight_imag = half_data ? read_data[63:48] : read_data[31:16];
 
     always_ff @(posedge gated_clk) begin
-        real_low <= weight_real * $signed({1'b0, step_data[7:0]});
-        real_high <= weight_real * $signed({1'b0, step_data[15:8]});
-        imag_low <= weight_imag * $signed({1'b0, step_data[7:0]});
-        imag_high <= weight_imag * $signed({1'b0, step_data[15:8]});
+        for (int n = 0; n < 4; n++) begin
+            real_part[n] <= weight_real * $signed({1'b0, step_data[4*n +: 4]});
+            imag_part[n] <= weight_imag * $signed({1'b0, step_data[4*n +: 4]});
+        end
     end
 
     // sum and round to 16 fraction bits
     logic signed [31:0] real_sum;
     logic signed [31:0] imag_sum;
 
-    assign real_sum = (32'(real_high) <<< 8) + 32'(real_low) + 32'sd32768;
-    assign imag_sum = (32'(imag_high) <<< 8) + 32'(imag_low) + 32'sd32768;
+    assign real_sum = (32'($signed(real_part[3])) <<< 12) + (32'($signed(real_part[2])) <<< 8)
+                      + (32'($signed(real_part[1])) <<< 4) + 32'($signed(real_part[0])) + 32'sd32768;
+    assign imag_sum = (32'($signed(imag_part[3])) <<< 12) + (32'($signed(imag_part[2])) <<< 8)
+                      + (32'($signed(imag_part[1])) <<< 4) + 32'($signed(imag_part[0])) + 32'sd32768;
 
     always_ff @(posedge gated_clk) begin
         kernel_weight <= {16'(imag_sum >>> 16), 16'(real_sum >>> 16)};
