@@ -99,8 +99,11 @@ an index out of sequence, or a ``map_start`` tone with index other than 0 ends
 the symbol in progress as malformed: the slot is freed, the lane's dropped
 symbol counter counts one, and the lane ignores tones until the next
 ``map_start`` with index 0 (which may be the tone that caused the drop). A
-symbol whose 4,096 tones arrived is complete; a tone after index 4095 without
-``map_start`` is dropped and counted the same way.
+symbol whose 4,096 tones arrived is complete. Tones that arrive while no
+symbol is in progress and that do not start one (``map_start`` low, or
+``map_start`` with an index other than 0) are accepted and ignored. The first
+such tone right after a complete symbol counts one dropped symbol, because it
+marks a long symbol; the tones after it are not counted.
 
 Configuration snapshot
 ----------------------
@@ -151,12 +154,18 @@ pass's first frame-buffer read). Fetch ``r`` is issued in cycle
 cycles before the pass and never holds more than 16 values. The value is
 usable from cycle ``f_r + 2``.
 
-A map is supported when ``f_r + 2 <= c_r`` for every need. Examples: any map
-whose tones are all in one quarter, and any map in which no 16 consecutive
-values of ``n`` carry more than 24 tones. For a map that is not supported, a
-value that is late merges as zero and the lane's map-overrun counter counts
-one for the symbol (at most one a symbol). The output is then computed with
-those zeros, as the reference model does.
+A map is supported when ``f_r + 2 <= c_r`` for every need. For example, every
+map whose tones all lie in one quarter is supported, and so are pairs ``n``,
+``n+2048`` at every other ``n``. Pairs at 13 consecutive values of ``n`` are
+supported and at 14 they are not; all four quarters at the same ``n`` are
+supported for 4 consecutive values of ``n`` and not for 5. For a map that is
+not supported, a value that is late merges as zero for that need only, and
+the lane's map-overrun counter counts one for the symbol (at most one a
+symbol). The output is then computed with those zeros, as the reference model
+does.
+
+The host writes each profile's tones in strictly ascending order. For any
+other map the output is not specified.
 
 Inverse transform
 -----------------
@@ -239,7 +248,7 @@ wins (within a cycle, the first of the pair). Fewer than eight peaks, or none,
 is normal.
 
 After the pass, each kept peak gets its excess. With ``r = isqrt(mag)``
-(floor) and ``f = ((r - clip) << 16) // r`` (0 to 65535), the excess is
+(floor) and ``f = min(((r - clip) << 16) // r, 65535)``, the excess is
 ``e = (rnd(I*f, 16), rnd(Q*f, 16))``: the part of the sample beyond the clip
 radius along its own phase.
 
