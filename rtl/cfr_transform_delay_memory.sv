@@ -1,0 +1,84 @@
+// Delay line of DELAY samples in a 64-bit macro, two samples a word. Pairs of samples are
+// packed and written in one cycle and words are read back in the other, so one port serves
+// both, and the read is placed so that the output register holds each sample exactly DELAY
+// cycles after it entered. The line runs freely and knows nothing of passes.
+module cfr_transform_delay_memory #(
+    parameter int DELAY         = 512,
+    parameter int ADDRESS_WIDTH = 8,
+    parameter bit TWO_PORT      = 1'b0
+) (
+    input  logic                     clk,
+    input  logic                     reset,
+    input  logic [31:0]              in_sample,
+    output logic [31:0]              out_sample,
+    output logic                     macro_enable,
+    output logic                     macro_write,
+    output logic [ADDRESS_WIDTH-1:0] macro_address,
+    output logic [63:0]              macro_write_data,
+    input  logic [63:0]              macro_read_data
+);
+
+    // A word written in cycle t is read in cycle t + DELAY - 5, by then this many later words
+    // have been written.
+    localparam int READ_LAG = DELAY / 2 - 2;
+
+    logic                     phase;
+    logic [ADDRESS_WIDTH-1:0] word_count;
+    logic [31:0]              first_sample;
+    logic [63:0]              read_word;
+
+    // Phase and word count
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            phase <= 1'b0;
+            word_count <= '0;
+        end else begin
+            phase <= ~phase;
+            if (phase) begin
+                word_count <= word_count + 1'b1;
+            end
+        end
+    end
+
+    // Packing
+    always_ff @(posedge clk) begin
+        if (!phase) begin
+            first_sample <= in_sample;
+        end else begin
+            macro_write_data <= {in_sample, first_sample};
+        end
+    end
+
+    // Macro control, a write after each odd cycle and a read after each even one
+    // The enable is the macro enable of a single-port macro (high in every cycle) or the read
+    // strobe of a two-port one.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            macro_enable <= 1'b0;
+            macro_write <= 1'b0;
+        end else begin
+            macro_enable <= TWO_PORT ? !phase : 1'b1;
+            macro_write <= phase;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase) begin
+            macro_address <= word_count;
+        end else begin
+            macro_address <= word_count - ADDRESS_WIDTH'(READ_LAG);
+        end
+    end
+
+    // Read data and unpacking
+    always_ff @(posedge clk) begin
+        if (!phase) begin
+            read_word <= macro_read_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_sample <= phase ? read_word[31:0] : read_word[63:32];
+    end
+
+endmodule

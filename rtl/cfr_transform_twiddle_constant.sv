@@ -1,0 +1,96 @@
+// Twiddles between two later stage pairs, from the constant table. Within each pair of
+// windows of WINDOW samples, the first window passes path A unchanged (W = 1) and turns path
+// B by W(2*n*STEP), the second turns A by W(n*STEP) and B by W(3*n*STEP). The phase counter
+// is cleared by start LEAD cycles before the first twiddle is needed, to cover the fold,
+// table and sign registers.
+module cfr_transform_twiddle_constant #(
+    parameter int STEP = 4
+) (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        start,
+    output logic [31:0] twiddle_a,
+    output logic [31:0] twiddle_b
+);
+
+    localparam int WINDOW = 1024 / STEP;
+    localparam int WIDTH = $clog2(WINDOW);
+    localparam int SHIFT = $clog2(STEP);
+
+    // Phase counter
+    logic [WIDTH:0] phase;
+
+    always_ff @(posedge clk) begin
+        if (reset || start) begin
+            phase <= '0;
+        end else begin
+            phase <= phase + 1'b1;
+        end
+    end
+
+    // Exponents in steps of 4
+    logic [9:0] single;
+    logic [9:0] exponent_a;
+    logic [9:0] exponent_b;
+
+    assign single = 10'(phase[WIDTH-1:0]) << (SHIFT - 2);
+
+    always_ff @(posedge clk) begin
+        exponent_a <= phase[WIDTH] ? single : 10'd0;
+        exponent_b <= phase[WIDTH] ? single + (single << 1) : single << 1;
+    end
+
+    // Octant folding
+    logic [2:0] octant_a;
+    logic [2:0] octant_b;
+    logic [7:0] index_a;
+    logic [7:0] index_b;
+
+    always_ff @(posedge clk) begin
+        octant_a <= exponent_a[9:7];
+        octant_b <= exponent_b[9:7];
+        index_a <= exponent_a[7] ? 8'd128 - 8'(exponent_a[6:0]) : 8'(exponent_a[6:0]);
+        index_b <= exponent_b[7] ? 8'd128 - 8'(exponent_b[6:0]) : 8'(exponent_b[6:0]);
+    end
+
+    // Table
+    logic [31:0] entry_a;
+    logic [31:0] entry_b;
+    logic [31:0] entry_a_q;
+    logic [31:0] entry_b_q;
+    logic [2:0]  octant_a_q;
+    logic [2:0]  octant_b_q;
+
+    cfr_transform_twiddle_rom u_table_a (
+        .index (index_a),
+        .entry (entry_a)
+    );
+
+    cfr_transform_twiddle_rom u_table_b (
+        .index (index_b),
+        .entry (entry_b)
+    );
+
+    always_ff @(posedge clk) begin
+        entry_a_q <= entry_a;
+        entry_b_q <= entry_b;
+        octant_a_q <= octant_a;
+        octant_b_q <= octant_b;
+    end
+
+    // Octant swap and signs
+    cfr_transform_twiddle_octant u_octant_a (
+        .clk     (clk),
+        .octant  (octant_a_q),
+        .entry   (entry_a_q),
+        .twiddle (twiddle_a)
+    );
+
+    cfr_transform_twiddle_octant u_octant_b (
+        .clk     (clk),
+        .octant  (octant_b_q),
+        .entry   (entry_b_q),
+        .twiddle (twiddle_b)
+    );
+
+endmodule
