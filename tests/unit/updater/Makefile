@@ -26,10 +26,10 @@ run: cases
 		grep -q "BENCH PASS" $(BUILD)/run_$$lane.log || exit 1; \
 	done
 
-# two-state run from a random start
+# two-state run from a random start, with the shortest kernel latency that the schedule allows
 verilate: cases
 	$(SIM_VERILATE) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-		--top-module tb_updater -GLANE=1 -Mdir $(BUILD)/obj tb_updater.sv $(RTL) $(MACROS) -v $(CELLS) \
+		--top-module tb_updater -GLANE=1 -GKERNEL_LATENCY=4 -Mdir $(BUILD)/obj tb_updater.sv $(RTL) $(MACROS) -v $(CELLS) \
 		> $(BUILD)/verilate.log 2>&1
 	$(BUILD)/obj/Vtb_updater +verilator+rand+reset+2 +verilator+seed+$(SEED) +cases=$(BUILD)/cases \
 		2>&1 | tee $(BUILD)/verilate_run.log

@@ -4,9 +4,9 @@
 module tb_updater;
 
   parameter bit LANE = 1'b0;
+  parameter int KERNEL_LATENCY = 5;
 
   localparam int CASES_MAX = 32;
-  localparam int KERNEL_LATENCY = 4;
   localparam int DONE_LIMIT = 1060;
 
   logic        clk = 1'b0;
@@ -196,7 +196,8 @@ module tb_updater;
     next_write = 0;
     load_phase_table();
 
-    @(posedge clk);
+    // Alternate the start's parity against the shared slot
+    repeat (1 + current % 2) @(posedge clk);
     start <= 1'b1;
     @(posedge clk);
     start <= 1'b0;
@@ -262,7 +263,7 @@ module tb_updater;
     for (current = 0; current < cases; current++)
       run_case();
 
-    $display("updater, lane %0d: %0d cases, %0d errors", LANE, cases, errors);
+    $display("updater, lane %0d, kernel latency %0d: %0d cases, %0d errors", LANE, KERNEL_LATENCY, cases, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
