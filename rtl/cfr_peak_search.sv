@@ -51,6 +51,7 @@ module cfr_peak_search (
     logic [1:0][31:0] magnitude_sample;
     logic [1:0][11:0] magnitude_position;
 
+    logic [15:0]     clip_held;
     logic [23:0]     clip_by_high;
     logic [23:0]     clip_by_low;
     logic [23:0]     clip_high;
@@ -183,11 +184,14 @@ module cfr_peak_search (
         end
     end
 
-    // Squared clip level
-    assign clip_by_high = clip * clip[15:8];
-    assign clip_by_low = clip * clip[7:0];
+    // Squared clip level. The clip level is held for the symbol, and the
+    // square is ready in the third cycle of a pass, when the first
+    // magnitudes are compared.
+    assign clip_by_high = clip_held * clip_held[15:8];
+    assign clip_by_low = clip_held * clip_held[7:0];
 
     always_ff @(posedge gated_clk) begin
+        clip_held <= clip;
         clip_high <= clip_by_high;
         clip_low <= clip_by_low;
         clip_square <= {clip_high, 8'd0} + {8'd0, clip_low};
