@@ -45,7 +45,7 @@ def entries_from_map(tones):
     return [(tone, rank[tone]) for tone in merge_order(tones)]
 
 
-def random_kernel(rng, amplitude=20000):
+def random_kernel(rng, amplitude=600):
     weights = [[(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
                 for _ in range(model.MAX_TONES)] for _ in range(4)]
     return model.kernel_words(weights)
@@ -160,8 +160,23 @@ def build(seed):
         tones = random_map(rng, count, first=rng.randint(0, 200))
         cases.append(Case(f"random {index}", clip, rng.randrange(4), rng.randrange(0x10000),
                           random_peaks(rng, clip, valid=rng.randint(0, 8)), entries_from_map(tones),
-                          random_values(rng, 20000), random_kernel(rng, 32767), standard))
+                          random_values(rng, 20000), random_kernel(rng, rng.choice((300, 1000, 32767))), standard))
     return cases
+
+
+def saturations(case):
+    """Counts of delta and value components that saturate, to show what a case covers."""
+    kept = [(position, model.excess(sample, case.clip)) for valid, position, sample in case.peaks if valid]
+    delta_count = value_count = 0
+    for j, (tone, rank) in enumerate(case.entries):
+        acc = model.accumulate(tone, kept, case.table)
+        kmu = model.scaled_weight(model.kernel_weight(case.kernel, case.profile, rank), case.step)
+        raw = (model.rnd(acc[0] * kmu[0] - acc[1] * kmu[1], 9), model.rnd(acc[0] * kmu[1] + acc[1] * kmu[0], 9))
+        for old, part in zip(case.values[j], raw):
+            delta = model.sat16(part)
+            delta_count += delta != part
+            value_count += model.sat16(old - delta) != old - delta
+    return delta_count, value_count
 
 
 def write(cases, folder):
@@ -202,8 +217,10 @@ def main():
     write(cases, arguments.folder)
     for index, case in enumerate(cases):
         changed = sum(1 for a, b in zip(case.values, case.expected()) if a != b)
+        delta, value = saturations(case)
         print(f"case {index}: {case.name}, clip {case.clip}, {len(case.entries)} tones, "
-              f"{sum(p[0] for p in case.peaks)} peaks, {changed} values changed")
+              f"{sum(p[0] for p in case.peaks)} peaks, {changed} values changed, "
+              f"{delta} deltas and {value} values saturated of {2 * len(case.entries)}")
 
 
 if __name__ == "__main__":
