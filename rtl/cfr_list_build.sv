@@ -4,8 +4,8 @@
 // lane's own shared-slot cycles, stores them in map order at value words 128+k
 // and writes zero to value words 0..count-1 in the cycles between. The second
 // phase merges the four quarter runs of the map-order list by (n, quarter)
-// into the list flops. Each run keeps a head and a next entry, refilled from
-// the value macro, so that one entry can leave about every cycle.
+// into the list flops. Each run keeps a queue of four entries, refilled from
+// the value macro, so that one entry can leave every cycle.
 module cfr_list_build #(
     parameter int LANE = 0
 ) (
@@ -39,7 +39,6 @@ module cfr_list_build #(
 );
 
     typedef struct packed {
-        logic        valid;
         logic [6:0]  rank;
         logic [11:0] tone;
     } head_t;
@@ -64,9 +63,10 @@ module cfr_list_build #(
     // merge phase
     logic [3:0][7:0] run_read;
     logic [3:0][7:0] run_end;
-    logic [3:0][1:0] run_pending;
-    head_t [3:0] run_head;
-    head_t [3:0] run_next;
+    logic [3:0][2:0] run_pending;
+    logic [3:0][2:0] run_fill;
+    head_t [3:0][3:0] run_queue;
+    logic [3:0]  run_landing;
     logic [3:0]  run_ready;
     logic [3:0]  wins;
     logic [3:0]  want;
@@ -174,9 +174,9 @@ module cfr_list_build #(
     // merge phase: runs, their reads and the four-way choice
     always_comb begin
         for (int q = 0; q < 4; q++) begin
-            want[q] = run_read[q] != run_end[q]
-                   && {2'd0, run_head[q].valid} + {2'd0, run_next[q].valid} + {1'b0, run_pending[q]} < 3'd2;
-            run_ready[q] = run_head[q].valid || (run_read[q] == run_end[q] && run_pending[q] == 2'd0);
+            want[q] = run_read[q] != run_end[q] && {1'b0, run_fill[q]} + {1'b0, run_pending[q]} < 4'd4;
+            run_ready[q] = run_fill[q] != 3'd0 || (run_read[q] == run_end[q] && run_pending[q] == 3'd0);
+            run_landing[q] = tag_valid[2] && tag_run[2] == q[1:0];
         end
         issue = 4'd0;
         if (state == BUILD_MERGE) begin
@@ -194,11 +194,11 @@ module cfr_list_build #(
     // Ties in n go to the lower quarter.
     always_comb begin
         for (int a = 0; a < 4; a++) begin
-            wins[a] = run_head[a].valid;
+            wins[a] = run_fill[a] != 3'd0;
             for (int b = 0; b < 4; b++) begin
-                if (b < a && run_head[b].valid && run_head[b].tone[9:0] <= run_head[a].tone[9:0])
+                if (b < a && run_fill[b] != 3'd0 && run_queue[b][0].tone[9:0] <= run_queue[a][0].tone[9:0])
                     wins[a] = 1'b0;
-                if (b > a && run_head[b].valid && run_head[b].tone[9:0] < run_head[a].tone[9:0])
+                if (b > a && run_fill[b] != 3'd0 && run_queue[b][0].tone[9:0] < run_queue[a][0].tone[9:0])
                     wins[a] = 1'b0;
             end
         end
@@ -216,12 +216,9 @@ module cfr_list_build #(
             run_end[2] <= quarter_count[0] + quarter_count[1] + quarter_count[2];
             run_end[3] <= count;
             run_pending <= '0;
+            run_fill <= '0;
             tag_valid <= 3'd0;
             emitted <= 8'd0;
-            for (int q = 0; q < 4; q++) begin
-                run_head[q].valid <= 1'b0;
-                run_next[q].valid <= 1'b0;
-            end
         end else begin
             tag_valid <= {tag_valid[1:0], issue != 4'd0};
             if (emit)
@@ -229,25 +226,20 @@ module cfr_list_build #(
             for (int q = 0; q < 4; q++) begin
                 if (issue[q])
                     run_read[q] <= run_read[q] + 8'd1;
-                run_pending[q] <= run_pending[q] + {1'b0, issue[q]}
-                               - {1'b0, tag_valid[2] && tag_run[2] == q[1:0]};
+                run_pending[q] <= run_pending[q] + {2'd0, issue[q]} - {2'd0, run_landing[q]};
+                run_fill[q] <= run_fill[q] - {2'd0, emit && wins[q]} + {2'd0, run_landing[q]};
+            end
+        end
+    end
 
-                // pop the head, then put the arriving entry in the first free place
-                if (emit && wins[q]) begin
-                    run_head[q] <= run_next[q];
-                    run_next[q].valid <= 1'b0;
-                    if (tag_valid[2] && tag_run[2] == q[1:0]) begin
-                        if (run_next[q].valid)
-                            run_next[q] <= {1'b1, value_data[18:12], value_data[11:0]};
-                        else
-                            run_head[q] <= {1'b1, value_data[18:12], value_data[11:0]};
-                    end
-                end else if (tag_valid[2] && tag_run[2] == q[1:0]) begin
-                    if (run_head[q].valid)
-                        run_next[q] <= {1'b1, value_data[18:12], value_data[11:0]};
-                    else
-                        run_head[q] <= {1'b1, value_data[18:12], value_data[11:0]};
-                end
+    // run queues: pop the head, then put the arriving entry behind the rest
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 4; q++) begin
+            for (int i = 0; i < 4; i++) begin
+                if (run_landing[q] && run_fill[q] - {2'd0, emit && wins[q]} == 3'(i))
+                    run_queue[q][i] <= value_data;
+                else if (emit && wins[q] && i < 3)
+                    run_queue[q][i] <= run_queue[q][i+1];
             end
         end
     end
@@ -272,7 +264,7 @@ module cfr_list_build #(
     always_ff @(posedge clk) begin
         for (int q = 0; q < 4; q++)
             if (wins[q])
-                emit_head <= {run_head[q].rank, run_head[q].tone};
+                emit_head <= run_queue[q][0];
         emit_index <= emitted[6:0];
         if (emit_valid) begin
             previous_n <= emit_head[9:0];

@@ -1,50 +1,60 @@
-# Lane testbench: make (all tests), make TESTS=admission, make lint
+# Lane testbench: make (every test and case), make TESTS=admission CASES=, make lint
 ROOT := ../../..
 include $(ROOT)/tools/tools.mk
 
 BUILD ?= $(ROOT)/build/unit/lane
 SEED ?= 1
 TESTS ?= packing malformed admission snapshot overrun reset
+CASES ?= normal alternating clamped dense_maps no_iterations overrun peaks saturation workload
 
-LANE_RTL := $(addprefix $(ROOT)/rtl/, \
-    cfr_lane.sv cfr_packer.sv cfr_sequencer.sv cfr_merge.sv cfr_list_build.sv \
-    cfr_lane_list.sv cfr_lane_output.sv cfr_lane_counters.sv)
-WRAPPERS := $(addprefix $(ROOT)/rtl/, clock_gate.sv sram_256x128.sv sram_256x64.sv \
-    sram_256x32.sv regfile_128x64.sv regfile_64x64.sv) \
+# All of rtl/ but the top, so that the transform, peak search and updater come
+# with their own submodules. EXCLUDE and EXTRA swap units for other models, with
+# DEFINES to match: without REAL_UNITS the testbench expects a transform that
+# passes the spectrum through and an updater that adds a known step.
+EXCLUDE ?=
+EXTRA ?=
+DEFINES ?= +define+REAL_UNITS
+RTL := $(filter-out %/augite_cfr.sv $(EXCLUDE), $(wildcard $(ROOT)/rtl/*.sv)) \
     $(wildcard $(ROOT)/rtl/macros/*.v)
+SOURCES := $(RTL) $(EXTRA) ICGx1_ASAP7_75t_R.sv tb_lane.sv
 
-# The transform, peak search and updater with their own submodules. Another
-# set can be given on the command line, with UNIT_DEFINES to match.
-UNITS ?= $(wildcard $(ROOT)/rtl/cfr_transform*.sv $(ROOT)/rtl/cfr_peak_search*.sv \
-    $(ROOT)/rtl/cfr_updater*.sv)
-UNIT_DEFINES ?= +define+REAL_UNITS
+CASE_TARGETS := $(addprefix case_, $(CASES))
 
-SOURCES := $(LANE_RTL) $(WRAPPERS) $(UNITS) ICGx1_ASAP7_75t_R.sv tb_lane.sv
-
-.PHONY: all run verilate lint $(TESTS)
+.PHONY: all run verilate lint $(TESTS) $(CASE_TARGETS)
 
 all: run
 
-run: $(TESTS)
+run: $(TESTS) $(CASE_TARGETS)
 
 $(TESTS):
 	@mkdir -p $(BUILD)
-	$(SIM_RUN) --top tb_lane --seed $(SEED) $(UNIT_DEFINES) $(SOURCES) +test=$@ \
+	@$(SIM_RUN) --top tb_lane --seed $(SEED) $(DEFINES) $(SOURCES) +test=$@ \
 	    > $(BUILD)/$@.log 2>&1; status=$$?; \
 	    grep -E "FIGURE|TEST|ERROR|note:" $(BUILD)/$@.log; \
 	    grep -q "TEST PASS" $(BUILD)/$@.log && [ $$status -eq 0 ]
 
+$(CASE_TARGETS): case_%:
+	@mkdir -p $(BUILD)
+	@$(SIM_RUN) --top tb_lane --seed $(SEED) $(DEFINES) $(SOURCES) +case=$(ROOT)/tests/cases/$* \
+	    > $(BUILD)/case_$*.log 2>&1; status=$$?; \
+	    grep -E "FIGURE|TEST|ERROR|note:" $(BUILD)/case_$*.log; \
+	    grep -q "TEST PASS" $(BUILD)/case_$*.log && [ $$status -eq 0 ]
+
 verilate:
 	@mkdir -p $(BUILD)
 	$(SIM_VERILATE) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	    $(subst +define+,-D,$(UNIT_DEFINES)) --top-module tb_lane \
+	    $(subst +define+,-D,$(DEFINES)) --top-module tb_lane \
 	    --Mdir $(BUILD)/obj $(SOURCES)
-	for test in $(TESTS); do \
+	@for test in $(TESTS); do \
 	    $(BUILD)/obj/Vtb_lane +test=$$test > $(BUILD)/$$test.verilator.log 2>&1; \
 	    grep -E "FIGURE|TEST|ERROR|note:" $(BUILD)/$$test.verilator.log; \
 	    grep -q "TEST PASS" $(BUILD)/$$test.verilator.log || exit 1; \
 	done
+	@for case in $(CASES); do \
+	    $(BUILD)/obj/Vtb_lane +case=$(ROOT)/tests/cases/$$case > $(BUILD)/case_$$case.verilator.log 2>&1; \
+	    grep -E "FIGURE|TEST|ERROR|note:" $(BUILD)/case_$$case.verilator.log; \
+	    grep -q "TEST PASS" $(BUILD)/case_$$case.verilator.log || exit 1; \
+	done
 
 lint:
-	verilator --lint-only -Wall --top-module cfr_lane $(LANE_RTL) $(WRAPPERS) $(UNITS) \
-	    ICGx1_ASAP7_75t_R.sv
+	verilator --lint-only -Wall --top-module cfr_lane $(RTL) ICGx1_ASAP7_75t_R.sv

@@ -114,11 +114,11 @@ module tb_lane;
 
     int errors = 0;
 
-    task automatic fail(input string message);
+    function automatic void fail(input string message);
         errors++;
         if (errors <= 20)
             $display("ERROR at cycle %0d: %s", cycle, message);
-    endtask
+    endfunction
 
     // ------------------------------------------------------------------
     // shared units
@@ -130,37 +130,88 @@ module tb_lane;
             shared_slot <= !shared_slot;
     end
 
-    logic [11:0] map_table [4][128];
-    logic [2:0]  map_pipe_valid;
-    logic [6:0]  map_pipe_word [3];
-    logic [1:0]  map_pipe_profile [3];
-
     always @(posedge clk) begin
-        map_pipe_valid <= {map_pipe_valid[1:0], map_read && !reset};
-        map_pipe_word[0] <= map_word;
-        map_pipe_word[1] <= map_pipe_word[0];
-        map_pipe_word[2] <= map_pipe_word[1];
-        map_pipe_profile[0] <= map_read_profile;
-        map_pipe_profile[1] <= map_pipe_profile[0];
-        map_pipe_profile[2] <= map_pipe_profile[1];
         if (!reset && map_read && shared_slot != LANE[0])
             fail("map read outside the lane's slot");
         if (!reset && kernel_request && shared_slot != LANE[0])
             fail("kernel request outside the lane's slot");
     end
 
-    assign map_tone_valid = map_pipe_valid[2];
-    assign map_tone = map_table[map_pipe_profile[2]][map_pipe_word[2]];
+    cfr_map_unit #(
+        .LANES (1)
+    ) u_map_unit (
+        .clk              (clk),
+        .reset            (reset),
+        .test_enable      (1'b0),
+        .shared_slot      (shared_slot),
+        .map_read         (map_read),
+        .map_word         (map_word),
+        .map_read_profile (map_read_profile),
+        .map_tone_valid   (map_tone_valid),
+        .map_tone         (map_tone),
+        .table_write      (table_write),
+        .table_space      (table_space),
+        .table_address    (table_address),
+        .table_data       (table_data)
+    );
 
-    logic [3:0] kernel_pipe;
-    always @(posedge clk) kernel_pipe <= {kernel_pipe[2:0], kernel_request && !reset};
-    assign kernel_weight_valid = kernel_pipe[3];
-    assign kernel_weight = 32'h0100_0200;
+    cfr_kernel_unit #(
+        .LANES (1)
+    ) u_kernel_unit (
+        .clk                 (clk),
+        .reset               (reset),
+        .test_enable         (1'b0),
+        .shared_slot         (shared_slot),
+        .kernel_request      (kernel_request),
+        .kernel_address      (kernel_address),
+        .kernel_half         (kernel_half),
+        .kernel_step         (kernel_step),
+        .kernel_weight_valid (kernel_weight_valid),
+        .kernel_weight       (kernel_weight),
+        .table_write         (table_write),
+        .table_space         (table_space),
+        .table_address       (table_address),
+        .table_data          (table_data)
+    );
 
-    assign table_write = 1'b0;
-    assign table_space = 3'd0;
-    assign table_address = 8'd0;
-    assign table_data = 64'd0;
+    // Tables: twiddle words 0..255, phase 256..511, kernel 512..767, map 768..895
+    // (the layout of the case files).
+    logic [11:0] map_table [4][128];
+    logic [63:0] table_words [896];
+
+    task automatic load_tables();
+        for (int w = 0; w < 128; w++)
+            table_words[768 + w] = {4'd0, map_table[3][w], 4'd0, map_table[2][w],
+                                    4'd0, map_table[1][w], 4'd0, map_table[0][w]};
+        for (int w = 0; w < 896; w++) begin
+            @(negedge clk);
+            table_write = 1'b1;
+            table_space = w < 256 ? 3'd1 : w < 512 ? 3'd2 : w < 768 ? 3'd3 : 3'd4;
+            table_address = 8'(w);
+            table_data = table_words[w];
+        end
+        @(negedge clk);
+        table_write = 1'b0;
+    endtask
+
+    // standard octant table and a flat kernel
+    task automatic standard_tables();
+        for (int w = 0; w < 256; w++) begin
+            logic [31:0] entry [2];
+            for (int h = 0; h < 2; h++) begin
+                real angle;
+                int re;
+                int im;
+                angle = 2.0 * 3.14159265358979323846 * real'(2 * w + h) / 4096.0;
+                re = int'($floor(16384.0 * $cos(angle) + 0.5));
+                im = int'($floor(16384.0 * $sin(angle) + 0.5));
+                entry[h] = {16'(im), 16'(re)};
+            end
+            table_words[w] = {entry[1], entry[0]};
+            table_words[256 + w] = {entry[1], entry[0]};
+            table_words[512 + w] = {16'd0, 16'd6000, 16'd0, 16'd6000};
+        end
+    endtask
 
     // ------------------------------------------------------------------
     // expected symbols
@@ -227,14 +278,18 @@ module tb_lane;
         end
     endfunction
 
-    // the spectrum that pass p of a symbol gives the transform in half h
-    function automatic logic [31:0] merged_tone(symbol_t s, int tone, int pass, int half);
+    // The spectrum that pass p of a symbol gives the transform in half h. With
+    // the real updater the values of reserved tones are not known here.
+    function automatic logic [31:0] merged_tone(symbol_t s, int tone, int pass, int half,
+                                                output bit known);
+        known = 1'b1;
         for (int j = 0; j < s.count; j++)
             if (s.list_tone[j] == tone) begin
                 if (s.late[j + half * s.count])
                     return 32'd0;
 `ifdef REAL_UNITS
-                return 32'hxxxx_xxxx;
+                known = 1'b0;
+                return 32'd0;
 `else
                 return value_after(tone, s.list_rank[j], pass);
 `endif
@@ -402,9 +457,10 @@ module tb_lane;
                 for (int q = 0; q < 4; q++) begin
                     int tone;
                     logic [31:0] want;
+                    bit known;
                     tone = (k & 1023) + 1024 * q;
-                    want = merged_tone(pass_symbol, tone, p, k / 1024);
-                    if (!$isunknown(want) && dut.transform_in_tone[q] !== want)
+                    want = merged_tone(pass_symbol, tone, p, k / 1024, known);
+                    if (known && dut.transform_in_tone[q] !== want)
                         fail($sformatf("symbol %0d pass %0d cycle %0d tone %0d: %h, expected %h",
                                        pass_symbol.number, p, k, tone, dut.transform_in_tone[q], want));
                 end
@@ -452,7 +508,8 @@ module tb_lane;
 `ifndef REAL_UNITS
         for (int t = 0; t < 4096; t++) begin
             logic [31:0] want;
-            want = merged_tone(s, t, s.iterations, 0);
+            bit known;
+            want = merged_tone(s, t, s.iterations, 0, known);
             if (!output_seen[t])
                 fail($sformatf("symbol %0d: no output at position %0d", s.number, t));
             else if (output_sample[t] !== want)
@@ -483,6 +540,17 @@ module tb_lane;
                     if (latency > worst_latency)
                         worst_latency = latency;
                 end
+            end
+            if (case_mode) begin
+                logic [43:0] sample_a;
+                logic [43:0] sample_b;
+                sample_a = {cp_index[11:0], cp_data_q[15:0], cp_data_i[15:0]};
+                sample_b = {cp_index[23:12], cp_data_q[31:16], cp_data_i[31:16]};
+                if (sample_a !== case_expected[4096 * symbols_out + 2 * c]
+                    || sample_b !== case_expected[4096 * symbols_out + 2 * c + 1])
+                    fail($sformatf("symbol %0d output cycle %0d: %h %h, expected %h %h", symbols_out, c,
+                                   sample_a, sample_b, case_expected[4096 * symbols_out + 2 * c],
+                                   case_expected[4096 * symbols_out + 2 * c + 1]));
             end
             if (cp_index[11:0] != bitrev12(12'(2 * c)) || cp_index[23:12] != bitrev12(12'(2 * c + 1)))
                 fail($sformatf("output cycle %0d: positions %0d %0d", c, cp_index[11:0], cp_index[23:12]));
@@ -579,18 +647,30 @@ module tb_lane;
     // maps and tests
 
     task automatic set_maps();
-        // profile 0: random ascending tones
+        // profile 0: random tones crowded into n = 0..299, so that groups of
+        // equal n of every size occur and cross list rows
         begin
-            int tone;
-            tone = 0;
-            for (int k = 0; k < 128; k++) begin
-                tone += 1 + $urandom_range(40);
-                map_table[0][k] = 12'(tone);
+            bit taken [4096];
+            int k;
+            for (int t = 0; t < 4096; t++)
+                taken[t] = 1'b0;
+            for (int i = 0; i < 128; i++) begin
+                int tone;
+                do
+                    tone = 1024 * $urandom_range(3) + $urandom_range(299);
+                while (taken[tone]);
+                taken[tone] = 1'b1;
             end
+            k = 0;
+            for (int t = 0; t < 4096; t++)
+                if (taken[t]) begin
+                    map_table[0][k] = 12'(t);
+                    k++;
+                end
         end
-        // profile 1: all in quarter 1
+        // profile 1: n = 0..127 of quarter 1
         for (int k = 0; k < 128; k++)
-            map_table[1][k] = 12'(1024 + 7 * k);
+            map_table[1][k] = 12'(1024 + k);
         // profile 2: pairs n and n+2048, two apart
         for (int k = 0; k < 64; k++) begin
             map_table[2][k] = 12'(2 * k);
@@ -599,6 +679,65 @@ module tb_lane;
         // profile 3: every quarter of n = 0..31, not supported
         for (int k = 0; k < 128; k++)
             map_table[3][k] = 12'((k / 32) * 1024 + (k % 32));
+    endtask
+
+    // cases written by the reference model, for the real units
+    localparam int CASE_SYMBOLS = 16;
+
+    bit          case_mode = 1'b0;
+    string       case_path;
+    logic [31:0] case_registers [16];
+    logic [3:0]  case_profiles [CASE_SYMBOLS];
+    logic [0:0]  case_overruns [CASE_SYMBOLS];
+    logic [31:0] case_tones [CASE_SYMBOLS * 4096];
+    logic [43:0] case_expected [CASE_SYMBOLS * 4096];
+    int          case_symbols;
+    int          case_overrun_count;
+
+    task automatic load_case();
+        for (int s = 0; s < CASE_SYMBOLS; s++)
+            case_profiles[s] = 4'hf;
+        $readmemh({case_path, "/tables.hex"}, table_words);
+        $readmemh({case_path, "/registers.hex"}, case_registers);
+        $readmemh({case_path, $sformatf("/profiles_L%0d.hex", LANE)}, case_profiles);
+        $readmemh({case_path, $sformatf("/overruns_L%0d.hex", LANE)}, case_overruns);
+        $readmemh({case_path, $sformatf("/tones_L%0d.hex", LANE)}, case_tones);
+        $readmemh({case_path, $sformatf("/expected_L%0d.hex", LANE)}, case_expected);
+        case_symbols = 0;
+        case_overrun_count = 0;
+        while (case_symbols < CASE_SYMBOLS && case_profiles[case_symbols] < 4'd4) begin
+            case_overrun_count += int'(case_overruns[case_symbols]);
+            case_symbols++;
+        end
+        for (int k = 0; k < 128; k++)
+            for (int p = 0; p < 4; p++)
+                map_table[p][k] = table_words[768 + k][16*p +: 12];
+        lane_enable = case_registers[0][LANE];
+        tables_valid = case_registers[0][4];
+        // the ring's registers clamp what is written
+        iterations = case_registers[1][2:0] > 3'd4 ? 3'd4 : case_registers[1][2:0];
+        step = case_registers[2][15:0];
+        for (int p = 0; p < 4; p++) begin
+            clip[p] = case_registers[8+p][15:0];
+            count[p] = case_registers[8+p][23:16] > 8'd128 ? 8'd128 : case_registers[8+p][23:16];
+        end
+    endtask
+
+    task automatic test_case();
+        beat_t beat;
+        valid_gap_percent = 0;
+        for (int s = 0; s < case_symbols; s++)
+            for (int t = 0; t < 4096; t++) begin
+                beat.data = case_tones[4096*s + t];
+                beat.index = t;
+                beat.start = t == 0;
+                beat.profile = 2'(case_profiles[s]);
+                beats.push_back(beat);
+            end
+        wait_drained(400000);
+        if (expected_overruns != case_overrun_count)
+            fail($sformatf("the fetch rule gives %0d overruns, the case %0d", expected_overruns,
+                           case_overrun_count));
     endtask
 
     task automatic wait_cycles(input int n);
@@ -778,10 +917,21 @@ module tb_lane;
         step = 16'h4000;
         clip = {16'h2000, 16'h2000, 16'h2000, 16'h2000};
         count = '0;
+        table_write = 1'b0;
+        table_space = 3'd0;
+        table_address = 8'd0;
+        table_data = 64'd0;
         set_maps();
+        standard_tables();
         if (!$value$plusargs("test=%s", test))
             test = "packing";
+        if ($value$plusargs("case=%s", case_path)) begin
+            case_mode = 1'b1;
+            test = "case";
+            load_case();
+        end
         do_reset();
+        load_tables();
 
         fork
             begin
@@ -792,6 +942,7 @@ module tb_lane;
                     "snapshot": test_snapshot();
                     "overrun": test_overrun();
                     "reset": test_reset();
+                    "case": test_case();
                     default: fail({"unknown test ", test});
                 endcase
             end
@@ -812,7 +963,8 @@ module tb_lane;
         $display("FIGURE symbol_cycles %0d", worst_symbol);
         $display("FIGURE symbol_from_build_cycles %0d", worst_symbol_build);
         $display("FIGURE latency_cycles %0d", worst_latency);
-        $display("symbols out %0d, dropped %0d, overruns %0d", symbols_out, symbols_dropped, map_overruns);
+        $display("symbols out %0d, dropped %0d, overruns %0d, first map tone %0d", symbols_out,
+                 symbols_dropped, map_overruns, map_table[0][0]);
         if (worst_build > BUILD_BUDGET)
             fail("build over its budget");
         if (worst_pass > PASS_BUDGET)
@@ -830,9 +982,9 @@ module tb_lane;
         if (worst_latency > LATENCY_BUDGET)
             $display("note: latency over its budget of %0d", LATENCY_BUDGET);
         if (errors == 0)
-            $display("TEST PASS %s", test);
+            $display("TEST PASS %s %s", test, case_path);
         else
-            $error("TEST FAIL %s: %0d errors", test, errors);
+            $error("TEST FAIL %s %s: %0d errors", test, case_path, errors);
         $finish;
     end
 
