@@ -1,0 +1,52 @@
+# Scan shift, slow corner (ps, fF)
+
+# clocks
+# Both clocks run in phase at 10 ns while the chains shift, so the crossing from the core's
+# chains into the ring node's tail is timed as a plain synchronous path.
+create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
+set_clock_uncertainty -setup 21 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# test controls
+# Shift mode: scan flops take SI and every clock gate is open, and the reset synchronizers
+# pass the reset pins straight through.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [get_ports {map_ready* ring_out_* scan_out*}]
+set_load 10 [get_ports cp_*]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories have a typical view only, so their cell delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# tester ports
+# Every port has 2.0 ns each way. The ring ports and the ring reset belong to ring_clk, all
+# others to clk.
+set ring_inputs [get_ports {ring_in_valid ring_in_start ring_in_data* ring_rst_n}]
+set ring_outputs [get_ports {ring_out_valid ring_out_start ring_out_data*}]
+set core_inputs [get_ports {map_valid* map_data_i* map_data_q* map_index* map_start* map_profile* scan_in* rst_n}]
+set core_outputs [get_ports {map_ready* cp_valid* cp_start* cp_data_i* cp_data_q* cp_index* scan_out*}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
