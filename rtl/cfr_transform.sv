@@ -30,9 +30,9 @@ module cfr_transform (
 );
 
     // Cycle of each stage's first input, counted from in_first
-    localparam int ALIGN = 7;
-    localparam int MULTIPLY = 4;
-    localparam int LEAD = 4;
+    localparam int ALIGN = 4;
+    localparam int MULTIPLY = 3;
+    localparam int LEAD = 3;
     localparam int STAGE3 = 3 + ALIGN + MULTIPLY;
     localparam int STAGE4 = STAGE3 + 512 + 1;
     localparam int TWIDDLE2 = STAGE4 + 256 + 1;
@@ -200,18 +200,23 @@ module cfr_transform (
     );
 
     // Input cycle of the pass
-    logic [10:0] input_count;
-    logic [10:0] input_cycle;
-
-    assign input_cycle = in_first ? 11'd0 : input_count;
+    // After the first cycle of a pass, the following count holds the next cycle's number and
+    // the half flag the current cycle's half.
+    logic [10:0] following_count;
+    logic        second_half;
+    logic        input_half;
 
     always_ff @(posedge gated_clk) begin
         if (reset) begin
-            input_count <= '0;
+            following_count <= 11'd1;
+            second_half <= 1'b0;
         end else if (in_valid) begin
-            input_count <= input_cycle + 1'b1;
+            following_count <= in_first ? 11'd2 : following_count + 1'b1;
+            second_half <= !in_first && following_count[10];
         end
     end
+
+    assign input_half = !in_first && second_half;
 
     // First stage pair
     logic [31:0] pair_a;
@@ -221,7 +226,7 @@ module cfr_transform (
         .ALIGN (ALIGN)
     ) u_first_pair (
         .clk   (gated_clk),
-        .half  (input_cycle[10]),
+        .half  (input_half),
         .tone0 (in_tone0),
         .tone1 (in_tone1),
         .tone2 (in_tone2),
@@ -243,8 +248,8 @@ module cfr_transform (
         .clk              (gated_clk),
         .reset            (reset),
         .in_valid         (in_valid),
-        .index            (input_cycle[9:0]),
-        .half             (input_cycle[10]),
+        .in_first         (in_first),
+        .following        (following_count),
         .tw_write         (tw_write),
         .tw_address       (tw_address),
         .tw_data          (tw_data),

@@ -1,7 +1,8 @@
-// Complex product rounded by 14 bits. Each real product is built from two 16x8 partial
-// products (registered), which are then joined, summed with the rounding constant and
-// finally saturated. Without SATURATE the result is the rounded sum cut to 16 bits, which
-// is exact for products of table twiddles (magnitude about 16384).
+// Complex product rounded by 14 bits. The twiddle is split into a signed high byte and an
+// unsigned low byte, and each output's two products are formed as a high and a low dot
+// product (registered), then joined with the rounding constant. With SATURATE a third stage
+// saturates to 16 bits. Without it the result is cut to 16 bits, which is exact for products
+// of table twiddles (magnitude about 16384).
 module cfr_transform_complex_multiplier #(
     parameter bit SATURATE = 1'b1
 ) (
@@ -13,46 +14,29 @@ module cfr_transform_complex_multiplier #(
 
     logic signed [15:0] sample_i;
     logic signed [15:0] sample_q;
-    logic signed [15:0] twiddle_i;
-    logic signed [15:0] twiddle_q;
+    logic signed [7:0]  high_i;
+    logic signed [7:0]  high_q;
+    logic signed [8:0]  low_i;
+    logic signed [8:0]  low_q;
 
     assign sample_i = sample[15:0];
     assign sample_q = sample[31:16];
-    assign twiddle_i = twiddle[15:0];
-    assign twiddle_q = twiddle[31:16];
+    assign high_i = twiddle[15:8];
+    assign high_q = twiddle[31:24];
+    assign low_i = {1'b0, twiddle[7:0]};
+    assign low_q = {1'b0, twiddle[23:16]};
 
-    // Partial products, twiddle split into a signed high and an unsigned low byte
-    logic signed [23:0] high_ii;
-    logic signed [23:0] high_qq;
-    logic signed [23:0] high_iq;
-    logic signed [23:0] high_qi;
-    logic signed [23:0] low_ii;
-    logic signed [23:0] low_qq;
-    logic signed [23:0] low_iq;
-    logic signed [23:0] low_qi;
+    // Dot products of the high and low twiddle bytes
+    logic signed [24:0] upper_i;
+    logic signed [24:0] lower_i;
+    logic signed [24:0] upper_q;
+    logic signed [24:0] lower_q;
 
     always_ff @(posedge clk) begin
-        high_ii <= 24'(sample_i) * 24'($signed(twiddle_i[15:8]));
-        high_qq <= 24'(sample_q) * 24'($signed(twiddle_q[15:8]));
-        high_iq <= 24'(sample_i) * 24'($signed(twiddle_q[15:8]));
-        high_qi <= 24'(sample_q) * 24'($signed(twiddle_i[15:8]));
-        low_ii <= 24'(sample_i) * 24'($signed({1'b0, twiddle_i[7:0]}));
-        low_qq <= 24'(sample_q) * 24'($signed({1'b0, twiddle_q[7:0]}));
-        low_iq <= 24'(sample_i) * 24'($signed({1'b0, twiddle_q[7:0]}));
-        low_qi <= 24'(sample_q) * 24'($signed({1'b0, twiddle_i[7:0]}));
-    end
-
-    // Full products
-    logic signed [31:0] product_ii;
-    logic signed [31:0] product_qq;
-    logic signed [31:0] product_iq;
-    logic signed [31:0] product_qi;
-
-    always_ff @(posedge clk) begin
-        product_ii <= 32'(high_ii) * 32'sd256 + 32'(low_ii);
-        product_qq <= 32'(high_qq) * 32'sd256 + 32'(low_qq);
-        product_iq <= 32'(high_iq) * 32'sd256 + 32'(low_iq);
-        product_qi <= 32'(high_qi) * 32'sd256 + 32'(low_qi);
+        upper_i <= 25'(sample_i) * 25'(high_i) - 25'(sample_q) * 25'(high_q);
+        lower_i <= 25'(sample_i) * 25'(low_i) - 25'(sample_q) * 25'(low_q);
+        upper_q <= 25'(sample_i) * 25'(high_q) + 25'(sample_q) * 25'(high_i);
+        lower_q <= 25'(sample_i) * 25'(low_q) + 25'(sample_q) * 25'(low_i);
     end
 
     // Rounded sums
@@ -63,8 +47,8 @@ module cfr_transform_complex_multiplier #(
     logic signed [KEEP-1:0] rounded_q;
 
     always_ff @(posedge clk) begin
-        rounded_i <= KEEP'((33'(product_ii) - 33'(product_qq) + 33'sd8192) >>> 14);
-        rounded_q <= KEEP'((33'(product_iq) + 33'(product_qi) + 33'sd8192) >>> 14);
+        rounded_i <= KEEP'((34'(upper_i) * 34'sd256 + 34'(lower_i) + 34'sd8192) >>> 14);
+        rounded_q <= KEEP'((34'(upper_q) * 34'sd256 + 34'(lower_q) + 34'sd8192) >>> 14);
     end
 
     // Saturation

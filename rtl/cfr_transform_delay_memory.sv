@@ -41,12 +41,10 @@ module cfr_transform_delay_memory #(
     end
 
     // Packing
+    // The word is loaded in every cycle, and only the one loaded in an odd cycle is written.
     always_ff @(posedge clk) begin
-        if (!phase) begin
-            first_sample <= in_sample;
-        end else begin
-            macro_write_data <= {in_sample, first_sample};
-        end
+        first_sample <= in_sample;
+        macro_write_data <= {in_sample, first_sample};
     end
 
     // Macro control, a write after each odd cycle and a read after each even one
@@ -71,10 +69,9 @@ module cfr_transform_delay_memory #(
     end
 
     // Read data and unpacking
+    // The macro holds its read data until the next read, so the register may load it twice.
     always_ff @(posedge clk) begin
-        if (!phase) begin
-            read_word <= macro_read_data;
-        end
+        read_word <= macro_read_data;
     end
 
     always_ff @(posedge clk) begin

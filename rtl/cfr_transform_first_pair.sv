@@ -62,8 +62,6 @@ module cfr_transform_first_pair #(
     // Second stage, span 1024
     logic [31:0] sum;
     logic [31:0] difference;
-    logic [31:0] line_a [ALIGN + 1];
-    logic [31:0] line_b [ALIGN + 1];
 
     cfr_transform_butterfly u_second (
         .lower      (lower),
@@ -74,16 +72,28 @@ module cfr_transform_first_pair #(
     );
 
     // Alignment with the twiddles
+    logic [31:0] second_a;
+    logic [31:0] second_b;
+
     always_ff @(posedge clk) begin
-        line_a[0] <= sum;
-        line_b[0] <= difference;
-        for (int i = 1; i <= ALIGN; i++) begin
-            line_a[i] <= line_a[i - 1];
-            line_b[i] <= line_b[i - 1];
-        end
+        second_a <= sum;
+        second_b <= difference;
     end
 
-    assign out_a = line_a[ALIGN];
-    assign out_b = line_b[ALIGN];
+    cfr_transform_delay_flops #(
+        .DELAY (ALIGN)
+    ) u_align_a (
+        .clk        (clk),
+        .in_sample  (second_a),
+        .out_sample (out_a)
+    );
+
+    cfr_transform_delay_flops #(
+        .DELAY (ALIGN)
+    ) u_align_b (
+        .clk        (clk),
+        .in_sample  (second_b),
+        .out_sample (out_b)
+    );
 
 endmodule

@@ -1,8 +1,8 @@
 // Twiddles between two later stage pairs, from the constant table. Within each pair of
 // windows of WINDOW samples, the first window passes path A unchanged (W = 1) and turns path
 // B by W(2*n*STEP), the second turns A by W(n*STEP) and B by W(3*n*STEP). The phase counter
-// is cleared by start LEAD cycles before the first twiddle is needed, to cover the fold,
-// table and sign registers.
+// is cleared by start three cycles before the first twiddle is needed, to cover the
+// exponent, fold and sign registers.
 module cfr_transform_twiddle_constant #(
     parameter int STEP = 4
 ) (
@@ -56,10 +56,6 @@ module cfr_transform_twiddle_constant #(
     // Table
     logic [31:0] entry_a;
     logic [31:0] entry_b;
-    logic [31:0] entry_a_q;
-    logic [31:0] entry_b_q;
-    logic [2:0]  octant_a_q;
-    logic [2:0]  octant_b_q;
 
     cfr_transform_twiddle_rom u_table_a (
         .index (index_a),
@@ -71,25 +67,18 @@ module cfr_transform_twiddle_constant #(
         .entry (entry_b)
     );
 
-    always_ff @(posedge clk) begin
-        entry_a_q <= entry_a;
-        entry_b_q <= entry_b;
-        octant_a_q <= octant_a;
-        octant_b_q <= octant_b;
-    end
-
     // Octant swap and signs
     cfr_transform_twiddle_octant u_octant_a (
         .clk     (clk),
-        .octant  (octant_a_q),
-        .entry   (entry_a_q),
+        .octant  (octant_a),
+        .entry   (entry_a),
         .twiddle (twiddle_a)
     );
 
     cfr_transform_twiddle_octant u_octant_b (
         .clk     (clk),
-        .octant  (octant_b_q),
-        .entry   (entry_b_q),
+        .octant  (octant_b),
+        .entry   (entry_b),
         .twiddle (twiddle_b)
     );
 

@@ -1,4 +1,4 @@
-// Swap and signs of a first-octant entry for octant 0..7, registered
+// Swap and signs of a first-octant entry for octants 0 to 7, registered
 module cfr_transform_twiddle_octant (
     input  logic        clk,
     input  logic [2:0]  octant,
