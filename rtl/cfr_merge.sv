@@ -55,7 +55,6 @@ module cfr_merge (
     } entry_t;
 
     typedef struct packed {
-        logic       valid;
         logic       half;
         entry_t [3:0] entry;
     } row_t;
@@ -63,6 +62,7 @@ module cfr_merge (
     typedef struct packed {
         logic [10:0] cycle;
         logic [3:0]  mask;
+        logic [2:0]  size;
     } group_t;
 
     typedef struct packed {
@@ -97,15 +97,22 @@ module cfr_merge (
     logic        pending_half;
     logic        row_request;
     row_t [3:0]  row_queue;
+    logic [1:0]  row_read;
+    logic [1:0]  row_write;
     logic [2:0]  row_count;
+    logic        row_pop;
+    row_t        current_row;
+    entry_t [3:0] next_entries;
     row_t        arriving_row;
 
     // groups
     logic [1:0]  offset;
     entry_t [7:0] window;
     logic [3:0][2:0] place;
-    logic [3:0]  continues;
-    logic [3:0]  member;
+    logic [6:0]  list_end;
+    logic [6:0]  boundary;
+    logic [3:0][2:0] end_at;
+    logic [3:0]  stays;
     logic        group_stall;
     logic        group_skip;
     logic        group_emit;
@@ -117,6 +124,8 @@ module cfr_merge (
     logic [1:0]  group_read;
     logic [1:0]  group_write;
     logic [2:0]  group_count;
+    logic        group_staged_valid;
+    group_t      group_staged;
     group_t      head;
     logic        group_pop;
 
@@ -234,7 +243,6 @@ module cfr_merge (
     end
 
     always_comb begin
-        arriving_row.valid = row_pending;
         arriving_row.half = pending_half;
         for (int i = 0; i < 4; i++) begin
             arriving_row.entry[i].n = row_data[i][9:0];
@@ -246,71 +254,88 @@ module cfr_merge (
     end
 
     // Groups of equal n, at most four entries and never across a half.
+    // Rows wait in a ring of four. The group logic sees the oldest two as one
+    // window of eight entries.
+    assign current_row = row_queue[row_read];
+    assign next_entries = row_queue[row_read + 2'd1].entry;
+
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            window[i] = row_queue[0].entry[i];
-            window[i].exists = row_queue[0].entry[i].exists && row_queue[0].valid;
-            window[4+i] = row_queue[1].entry[i];
-            window[4+i].exists = row_queue[1].entry[i].exists && row_queue[1].valid;
+            window[i] = current_row.entry[i];
+            window[i].exists = current_row.entry[i].exists && row_count != 3'd0;
+            window[4+i] = next_entries[i];
+            window[4+i].exists = next_entries[i].exists && row_count >= 3'd2;
         end
     end
 
-    // A group that ends on the last entry of the following row leaves an
-    // empty row behind, which is dropped without a group.
+    // A group ends at the first place where the next entry starts a new n,
+    // does not exist or lies past the last entry, and after four entries at
+    // most. The end is worked out for each of the four offsets from the
+    // window alone and then chosen by the offset, which keeps this loop short.
+    // A group that ends on the last entry of the following row leaves an empty
+    // row behind, which is dropped without a group.
     always_comb begin
-        for (int j = 0; j < 4; j++)
-            place[j] = {1'b0, offset} + 3'(j);
-        continues[0] = 1'b1;
-        for (int j = 1; j < 4; j++)
-            continues[j] = !window[place[j-1]].last
-                        && window[place[j]].exists
-                        && !window[place[j]].first;
-        member = {&continues[3:0], &continues[2:0], &continues[1:0], 1'b1};
-        group_end = {1'b0, offset} + {2'd0, member[1]} + {2'd0, member[2]} + {2'd0, member[3]};
-        group_stall = !row_queue[1].valid && group_end == 3'd3 && !window[3].last;
-        group_skip = row_queue[0].valid && !window[offset].exists;
-        group_emit = row_queue[0].valid && !group_skip && !group_stall && group_count != 3'd4;
-        if (group_end >= 3'd3) begin
-            row_done = 1'b1;
-            offset_next = group_end[1:0] + 2'd1;
-        end else if (window[group_end].last || !window[group_end + 3'd1].exists) begin
-            row_done = 1'b1;
-            offset_next = 2'd0;
-        end else begin
-            row_done = 1'b0;
-            offset_next = group_end[1:0] + 2'd1;
+        for (int p = 0; p < 7; p++) begin
+            list_end[p] = window[p].last || !window[p+1].exists;
+            boundary[p] = list_end[p] || window[p+1].first;
         end
-        group_new.cycle = {row_queue[0].half, window[offset].n};
+        for (int o = 0; o < 4; o++) begin
+            end_at[o] = 3'(o + 3);
+            for (int p = o + 2; p >= o; p--)
+                if (boundary[p])
+                    end_at[o] = 3'(p);
+            stays[o] = 1'b0;
+            for (int p = o; p < 3; p++)
+                if (end_at[o] == 3'(p) && !list_end[p])
+                    stays[o] = 1'b1;
+        end
+        group_end = end_at[offset];
+        row_done = !stays[offset];
+        if (group_end < 3'd3 && list_end[group_end])
+            offset_next = 2'd0;
+        else
+            offset_next = group_end[1:0] + 2'd1;
+        group_stall = row_count < 3'd2 && group_end == 3'd3 && !window[3].last;
+        group_skip = row_count != 3'd0 && !window[offset].exists;
+        group_emit = row_count != 3'd0 && !group_skip && !group_stall
+                  && {1'b0, group_count} + {3'd0, group_staged_valid} < 4'd4;
+        group_new.cycle = {current_row.half, window[offset].n};
         group_new.mask = 4'd0;
-        for (int j = 0; j < 4; j++)
-            if (member[j])
+        group_new.size = group_end - {1'b0, offset} + 3'd1;
+        for (int j = 0; j < 4; j++) begin
+            place[j] = {1'b0, offset} + 3'(j);
+            if (place[j] <= group_end)
                 group_new.mask[window[place[j]].quarter] = 1'b1;
+        end
     end
+
+    assign row_pop = group_skip || (group_emit && row_done);
 
     always_ff @(posedge clk) begin
         if (reset || !running) begin
             offset <= 2'd0;
+            row_read <= 2'd0;
+            row_write <= 2'd0;
             row_count <= 3'd0;
-            for (int i = 0; i < 4; i++)
-                row_queue[i].valid <= 1'b0;
         end else begin
             if (group_skip)
                 offset <= 2'd0;
             else if (group_emit)
                 offset <= offset_next;
-            if (group_skip || (group_emit && row_done)) begin
-                for (int i = 0; i < 3; i++)
-                    row_queue[i] <= row_queue[i+1];
-                row_queue[3].valid <= 1'b0;
-                if (row_pending)
-                    row_queue[row_count - 3'd1] <= arriving_row;
-                row_count <= row_count - 3'd1 + {2'd0, row_pending};
-            end else begin
-                if (row_pending)
-                    row_queue[row_count[1:0]] <= arriving_row;
-                row_count <= row_count + {2'd0, row_pending};
-            end
+            if (row_pop)
+                row_read <= row_read + 2'd1;
+            if (row_pending)
+                row_write <= row_write + 2'd1;
+            if (row_pending && !row_pop)
+                row_count <= row_count + 3'd1;
+            else if (row_pop && !row_pending)
+                row_count <= row_count - 3'd1;
         end
+    end
+
+    always_ff @(posedge data_clk) begin
+        if (row_pending)
+            row_queue[row_write] <= arriving_row;
     end
 
     // group queue and the tracker
@@ -331,19 +356,28 @@ module cfr_merge (
             group_read <= 2'd0;
             group_write <= 2'd0;
             group_count <= 3'd0;
+            group_staged_valid <= 1'b0;
             consumed <= 9'd0;
         end else begin
-            if (group_emit) begin
-                group_fifo[group_write] <= group_new;
+            group_staged_valid <= group_emit;
+            if (group_staged_valid)
                 group_write <= group_write + 2'd1;
-            end
             if (group_pop) begin
                 group_read <= group_read + 2'd1;
-                consumed <= consumed + {8'd0, head.mask[0]} + {8'd0, head.mask[1]}
-                                     + {8'd0, head.mask[2]} + {8'd0, head.mask[3]};
+                consumed <= consumed + {6'd0, head.size};
             end
-            group_count <= group_count + {2'd0, group_emit} - {2'd0, group_pop};
+            if (group_staged_valid && !group_pop)
+                group_count <= group_count + 3'd1;
+            else if (group_pop && !group_staged_valid)
+                group_count <= group_count - 3'd1;
         end
+    end
+
+    // one register stage ahead of the queue
+    always_ff @(posedge data_clk) begin
+        group_staged <= group_new;
+        if (group_staged_valid)
+            group_fifo[group_write] <= group_staged;
     end
 
     // control pipeline to the merge stage

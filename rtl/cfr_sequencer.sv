@@ -132,7 +132,7 @@ module cfr_sequencer (
         end
     end
 
-    // Snapshot at map_start, kept until the slot is taken again.
+    // snapshot at map_start
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
             if (symbol_start && event_slot == s[0]) begin
@@ -145,11 +145,17 @@ module cfr_sequencer (
         end
     end
 
-    assign active_profile = snapshot_profile[active_slot];
-    assign active_iterations = snapshot_iterations[active_slot];
-    assign active_step = snapshot_step[active_slot];
-    assign active_clip = snapshot_clip[active_slot];
-    assign active_count = snapshot_count[active_slot];
+    // The taken slot's snapshot is copied, so that the units read it from
+    // registers. It does not change before the slot is taken again.
+    always_ff @(posedge clk) begin
+        if (take) begin
+            active_profile <= snapshot_profile[take_slot];
+            active_iterations <= snapshot_iterations[take_slot];
+            active_step <= snapshot_step[take_slot];
+            active_clip <= snapshot_clip[take_slot];
+            active_count <= snapshot_count[take_slot];
+        end
+    end
 
     // front
     assign pass_start = (front == FRONT_BUILD && build_done)
