@@ -61,19 +61,32 @@ module cfr_transform_twiddle_memory (
     end
 
     // Macro port
-    // Between passes the address rests on entry 0 (n = 0 of the next pass), and that word is
-    // read once, so a pass can start in any cycle with its first word already at the output.
+    // Between passes the address rests on word 0 (n = 0 of the next pass), and the macro is
+    // read until its read data is that word, so a pass can start in any cycle. Parked tracks
+    // the read data across clock gating: it is set only by a read of word 0 that took place,
+    // and a write to word 0 clears it. The enable comes out of reset high for the same reason.
     logic parked;
+    logic parked_next;
+
+    always_comb begin
+        if (macro_enable && !macro_write) begin
+            parked_next = macro_address == 8'd0;
+        end else if (macro_enable && macro_address == 8'd0) begin
+            parked_next = 1'b0;
+        end else begin
+            parked_next = parked;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            macro_enable <= 1'b0;
+            macro_enable <= 1'b1;
             macro_write <= 1'b0;
             parked <= 1'b0;
         end else begin
-            macro_enable <= in_valid || tw_write || !parked;
+            macro_enable <= in_valid || tw_write || !parked_next;
             macro_write <= tw_write;
-            parked <= !in_valid && !tw_write;
+            parked <= parked_next;
         end
     end
 

@@ -161,6 +161,25 @@ module tb_transform;
         end
     endtask
 
+    // A pass cut short by a reset before any of it comes out
+    task automatic interrupted_pass();
+        for (int k = 0; k < 600; k++) begin
+            @(negedge clk);
+            in_valid = 1'b1;
+            in_first = k == 0;
+            in_final = 1'b0;
+            for (int i = 0; i < 4; i++) begin
+                in_tone[i] = $urandom;
+            end
+        end
+        @(negedge clk);
+        in_valid = 1'b0;
+        in_first = 1'b0;
+        reset = 1'b1;
+        repeat (3) @(negedge clk);
+        reset = 1'b0;
+    endtask
+
     task automatic idle(input int cycles);
         for (int c = 0; c < cycles; c++) begin
             @(negedge clk);
@@ -206,6 +225,11 @@ module tb_transform;
                 idle(1);
                 wait (!busy);
                 load_table(256);
+            end
+            if (control[p][2]) begin
+                idle(1);
+                wait (!busy);
+                interrupted_pass();
             end
             idle(int'(control[p][31:4]));
             run_pass(p);

@@ -43,7 +43,9 @@ def perturbed_table(rng):
 
 
 def passes(rng):
-    """(name, gap before the pass, final, spectrum, second-half spectrum or None)."""
+    """(name, gap before the pass, final, spectrum, second-half spectrum or None).
+
+    A gap of None stands for a pass cut short by a reset before this one."""
     tone_45 = single_tone(512, (20000, -7000))
     return [
         ("random", 12, 0, random_spectrum(rng, 32767), None),
@@ -54,6 +56,7 @@ def passes(rng):
         ("extremes", 1, 1, extreme_spectrum(rng), None),
         ("halves", 3000, 0, random_spectrum(rng, 32767), random_spectrum(rng, 32767)),
         ("small", 2, 0, random_spectrum(rng, 200), None),
+        ("after_reset", None, 0, random_spectrum(rng, 32767), None),
         ("tone_3583", 3, 1, single_tone(3583, (-32768, 32767)), None),
         ("random_gap_4", 4, 0, random_spectrum(rng, 32767), None),
         ("zero", 0, 0, [(0, 0)] * N, None),
@@ -98,7 +101,9 @@ def main():
         tones += [model.pack_complex(v) for v in x + second]
         for q, value in enumerate(y):
             expected.append((model.bitrev12(q) << 32) | model.pack_complex(value))
-        control.append((gap << 4) | (final << 1) | (1 if index == reload_at else 0))
+        interrupted = gap is None
+        gap = 7 if interrupted else gap
+        control.append((gap << 4) | (interrupted << 2) | (final << 1) | (1 if index == reload_at else 0))
         peak = max(max(abs(a), abs(b)) for a, b in y)
         print(f"pass {index:2d} {name:20s} gap {gap:5d} final {final} peak output {peak}")
 
