@@ -96,6 +96,7 @@ module cfr_lane #(
     logic             build_done;
     logic             pass_start;
     logic             pass_final;
+    logic             pass_reading;
     logic             reads_done;
     logic             late;
     logic             update_owner;
@@ -217,6 +218,7 @@ module cfr_lane #(
         .pass_start      (pass_start),
         .pass_final      (pass_final),
         .pass_first_read (pass_first_read),
+        .pass_reading    (pass_reading),
         .reads_done      (reads_done),
         .late            (late),
         .search_done     (search_done),
@@ -338,6 +340,7 @@ module cfr_lane #(
         .slot            (active_slot),
         .count           (active_count),
         .pass_first_read (pass_first_read),
+        .pass_reading    (pass_reading),
         .reads_done      (reads_done),
         .late            (late),
         .frame_read      (frame_read),

@@ -22,6 +22,7 @@ module cfr_merge (
     input  logic                 slot,
     input  logic [7:0]           count,
     output logic                 pass_first_read,
+    output logic                 pass_reading,
     output logic                 reads_done,
     output logic                 late,
 
@@ -477,6 +478,7 @@ module cfr_merge (
         end
     end
 
+    assign pass_reading = read1.valid;
     assign reads_done = read3.valid && read3.last;
 
 endmodule

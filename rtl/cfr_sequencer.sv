@@ -37,6 +37,7 @@ module cfr_sequencer (
     output logic            pass_start,
     output logic            pass_final,
     input  logic            pass_first_read,
+    input  logic            pass_reading,
     input  logic            reads_done,
     input  logic            late,
 
@@ -205,16 +206,12 @@ module cfr_sequencer (
     end
 
     // status
+    assign final_pass = pass_reading && pass_final;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            final_pass <= 1'b0;
             overrun_seen <= 1'b0;
         end else begin
-            if (pass_first_read && pass_final)
-                final_pass <= 1'b1;
-            else if (reads_done)
-                final_pass <= 1'b0;
-
             if (take)
                 overrun_seen <= 1'b0;
             else if (late)

@@ -609,7 +609,13 @@ module tb_lane;
     logic final_pass_before;
     int   ready_late = 0;
 
+    // idle is registered and lags the port by up to two cycles
+    logic [2:0] busy_history = 3'd0;
+
     always @(posedge clk) begin
+        busy_history <= {busy_history[1:0], reference_receiving || output_queue.size() > 0 || cp_valid};
+        if (!reset && idle && busy_history == 3'b111)
+            fail("idle while a symbol is received or processed");
         final_pass_before <= dut.final_pass;
         if (!reset) begin
             if (dut.final_pass && !final_pass_before)
@@ -619,16 +625,23 @@ module tb_lane;
         end
     end
 
-    // map_ready follows the lane's state a cycle late, so a late rise is allowed
+    int   last_tone_holds = 0;
+    int   full_holds = 0;
+
+    // map_ready rises a few cycles after the event that frees it
     function automatic void check_admission();
         bit should_hold;
         bit may_hold;
         if (reference_receiving && reference_expected == 4095) begin
             should_hold = final_passes_started < symbols_complete;
             may_hold = should_hold;
+            if (should_hold && beats.size() > 0)
+                last_tone_holds++;
         end else if (!reference_receiving) begin
             should_hold = symbols_complete - final_passes_ended >= 2 || !permitted();
             may_hold = should_hold;
+            if (symbols_complete - final_passes_ended >= 2 && beats.size() > 0)
+                full_holds++;
         end else begin
             should_hold = 1'b0;
             may_hold = 1'b0;
@@ -639,7 +652,7 @@ module tb_lane;
             ready_late++;
         else
             ready_late = 0;
-        if (ready_late > 2)
+        if (ready_late > 4)
             fail("map_ready held low without reason");
     endfunction
 
@@ -832,7 +845,8 @@ module tb_lane;
         wait_drained(400000);
     endtask
 
-    // back to back with no gaps: the last tone waits at the port
+    // back to back with no gaps: the last tone waits at the port, and a third
+    // symbol waits for a free slot
     task automatic test_admission();
         iterations = 3'd4;
         count = {8'd64, 8'd128, 8'd128, 8'd128};
@@ -840,6 +854,9 @@ module tb_lane;
         for (int s = 0; s < 4; s++)
             queue_symbol(s == 3 ? 1 : 2, s);
         wait_drained(200000);
+        if (last_tone_holds == 0 || full_holds == 0)
+            fail($sformatf("holds not seen: %0d at the last tone, %0d with both slots busy",
+                           last_tone_holds, full_holds));
     endtask
 
     // two profiles alternating, configuration written during each symbol
@@ -861,6 +878,7 @@ module tb_lane;
         wait_drained(300000);
     endtask
 
+    // profile 3 is not supported, profiles 1 and 2 are the supported worst cases
     task automatic test_overrun();
         valid_gap_percent = 0;
         iterations = 3'd4;
@@ -870,6 +888,8 @@ module tb_lane;
         queue_symbol(2, 3);
         queue_symbol(3, 4);
         wait_drained(200000);
+        if (expected_overruns != 2)
+            fail($sformatf("the fetch rule gives %0d overruns for two unsupported symbols", expected_overruns));
     endtask
 
     // reset with one symbol in its passes and one arriving
