@@ -1,8 +1,8 @@
 // Complex product rounded by 14 bits. The twiddle is split into a signed high byte and an
-// unsigned low byte, and each output's two products are formed as a high and a low dot
-// product (registered), then joined with the rounding constant. With SATURATE a third stage
-// saturates to 16 bits. Without it the result is cut to 16 bits, which is exact for products
-// of table twiddles (magnitude about 16384).
+// unsigned low byte, the eight 16x8 partial products are registered, and each output then
+// joins its four with the rounding constant. With SATURATE a third stage saturates to 16
+// bits. Without it the result is cut to 16 bits, which is exact for products of table
+// twiddles (magnitude about 16384).
 module cfr_transform_complex_multiplier #(
     parameter bit SATURATE = 1'b1
 ) (
@@ -26,17 +26,25 @@ module cfr_transform_complex_multiplier #(
     assign low_i = {1'b0, twiddle[7:0]};
     assign low_q = {1'b0, twiddle[23:16]};
 
-    // Dot products of the high and low twiddle bytes
-    logic signed [24:0] upper_i;
-    logic signed [24:0] lower_i;
-    logic signed [24:0] upper_q;
-    logic signed [24:0] lower_q;
+    // Partial products of the high and low twiddle bytes
+    logic signed [23:0] high_ii;
+    logic signed [23:0] high_qq;
+    logic signed [23:0] high_iq;
+    logic signed [23:0] high_qi;
+    logic signed [23:0] low_ii;
+    logic signed [23:0] low_qq;
+    logic signed [23:0] low_iq;
+    logic signed [23:0] low_qi;
 
     always_ff @(posedge clk) begin
-        upper_i <= 25'(sample_i) * 25'(high_i) - 25'(sample_q) * 25'(high_q);
-        lower_i <= 25'(sample_i) * 25'(low_i) - 25'(sample_q) * 25'(low_q);
-        upper_q <= 25'(sample_i) * 25'(high_q) + 25'(sample_q) * 25'(high_i);
-        lower_q <= 25'(sample_i) * 25'(low_q) + 25'(sample_q) * 25'(low_i);
+        high_ii <= 24'(sample_i) * 24'(high_i);
+        high_qq <= 24'(sample_q) * 24'(high_q);
+        high_iq <= 24'(sample_i) * 24'(high_q);
+        high_qi <= 24'(sample_q) * 24'(high_i);
+        low_ii <= 24'(sample_i) * 24'(low_i);
+        low_qq <= 24'(sample_q) * 24'(low_q);
+        low_iq <= 24'(sample_i) * 24'(low_q);
+        low_qi <= 24'(sample_q) * 24'(low_i);
     end
 
     // Rounded sums
@@ -47,8 +55,10 @@ module cfr_transform_complex_multiplier #(
     logic signed [KEEP-1:0] rounded_q;
 
     always_ff @(posedge clk) begin
-        rounded_i <= KEEP'((34'(upper_i) * 34'sd256 + 34'(lower_i) + 34'sd8192) >>> 14);
-        rounded_q <= KEEP'((34'(upper_q) * 34'sd256 + 34'(lower_q) + 34'sd8192) >>> 14);
+        rounded_i <= KEEP'((34'(high_ii) * 34'sd256 + 34'(low_ii) - 34'(high_qq) * 34'sd256 - 34'(low_qq)
+                           + 34'sd8192) >>> 14);
+        rounded_q <= KEEP'((34'(high_iq) * 34'sd256 + 34'(low_iq) + 34'(high_qi) * 34'sd256 + 34'(low_qi)
+                           + 34'sd8192) >>> 14);
     end
 
     // Saturation

@@ -22,23 +22,27 @@ module cfr_transform_delay_memory #(
     // have been written.
     localparam int READ_LAG = DELAY / 2 - 2;
 
+    logic [ADDRESS_WIDTH:0]   count;
     logic                     phase;
     logic [ADDRESS_WIDTH-1:0] word_count;
+    logic                     unpack_high;
     logic [31:0]              first_sample;
     logic [63:0]              read_word;
 
     // Phase and word count
+    // The unpacking select is a copy of the phase, which would otherwise drive 32 more loads.
     always_ff @(posedge clk) begin
         if (reset) begin
-            phase <= 1'b0;
-            word_count <= '0;
+            count <= '0;
+            unpack_high <= 1'b1;
         end else begin
-            phase <= ~phase;
-            if (phase) begin
-                word_count <= word_count + 1'b1;
-            end
+            count <= count + 1'b1;
+            unpack_high <= ~unpack_high;
         end
     end
+
+    assign phase = count[0];
+    assign word_count = count[ADDRESS_WIDTH:1];
 
     // Packing
     // The word is loaded in every cycle, and only the one loaded in an odd cycle is written.
@@ -75,7 +79,7 @@ module cfr_transform_delay_memory #(
     end
 
     always_ff @(posedge clk) begin
-        out_sample <= phase ? read_word[31:0] : read_word[63:32];
+        out_sample <= unpack_high ? read_word[63:32] : read_word[31:0];
     end
 
 endmodule

@@ -21,13 +21,21 @@ module cfr_transform_stage #(
     localparam int WIDTH = $clog2(2 * DELAY);
 
     logic [WIDTH-1:0] phase;
+    logic [WIDTH-1:0] next_phase;
     logic             crossed;
+    logic             upper_crossed;
+
+    // The butterfly's side of the switch has a select of its own, to keep it off the
+    // fan-out of the other side.
+    assign next_phase = phase + 1'b1;
 
     always_ff @(posedge clk) begin
         if (reset || start) begin
             phase <= '0;
+            upper_crossed <= 1'b0;
         end else begin
-            phase <= phase + 1'b1;
+            phase <= next_phase;
+            upper_crossed <= next_phase[WIDTH-1];
         end
     end
 
@@ -37,7 +45,7 @@ module cfr_transform_stage #(
     logic [31:0] upper;
 
     assign line_a = crossed ? delayed_b : in_a;
-    assign upper = crossed ? in_a : delayed_b;
+    assign upper = upper_crossed ? in_a : delayed_b;
 
     // Butterfly
     logic [31:0] sum;

@@ -17,6 +17,11 @@ module cfr_transform_twiddle_constant #(
     localparam int WIDTH = $clog2(WINDOW);
     localparam int SHIFT = $clog2(STEP);
 
+    // Exponents count in units of STEP, and the table index only in the end gains the
+    // constant low zeros, so that synthesis can see which table entries are used.
+    localparam int FOLD = 9 - SHIFT;
+    localparam int EXPONENT = FOLD + 3;
+
     // Phase counter
     logic [WIDTH:0] phase;
 
@@ -28,30 +33,37 @@ module cfr_transform_twiddle_constant #(
         end
     end
 
-    // Exponents in steps of 4
-    logic [9:0] single;
-    logic [9:0] exponent_a;
-    logic [9:0] exponent_b;
+    // Exponents
+    logic [EXPONENT-1:0] single;
+    logic [EXPONENT-1:0] exponent_a;
+    logic [EXPONENT-1:0] exponent_b;
 
-    assign single = 10'(phase[WIDTH-1:0]) << (SHIFT - 2);
+    assign single = EXPONENT'(phase[WIDTH-1:0]);
 
     always_ff @(posedge clk) begin
-        exponent_a <= phase[WIDTH] ? single : 10'd0;
+        exponent_a <= phase[WIDTH] ? single : '0;
         exponent_b <= phase[WIDTH] ? single + (single << 1) : single << 1;
     end
 
-    // Octant folding
-    logic [2:0] octant_a;
-    logic [2:0] octant_b;
-    logic [7:0] index_a;
-    logic [7:0] index_b;
+    // Octant folding, odd octants read entry 512 - r
+    logic [2:0]    octant_a;
+    logic [2:0]    octant_b;
+    logic [FOLD:0] fold_a;
+    logic [FOLD:0] fold_b;
+    logic [7:0]    index_a;
+    logic [7:0]    index_b;
 
     always_ff @(posedge clk) begin
-        octant_a <= exponent_a[9:7];
-        octant_b <= exponent_b[9:7];
-        index_a <= exponent_a[7] ? 8'd128 - 8'(exponent_a[6:0]) : 8'(exponent_a[6:0]);
-        index_b <= exponent_b[7] ? 8'd128 - 8'(exponent_b[6:0]) : 8'(exponent_b[6:0]);
+        octant_a <= exponent_a[EXPONENT-1:FOLD];
+        octant_b <= exponent_b[EXPONENT-1:FOLD];
+        fold_a <= exponent_a[FOLD] ? (FOLD + 1)'(1 << FOLD) - (FOLD + 1)'(exponent_a[FOLD-1:0])
+                                   : (FOLD + 1)'(exponent_a[FOLD-1:0]);
+        fold_b <= exponent_b[FOLD] ? (FOLD + 1)'(1 << FOLD) - (FOLD + 1)'(exponent_b[FOLD-1:0])
+                                   : (FOLD + 1)'(exponent_b[FOLD-1:0]);
     end
+
+    assign index_a = 8'(fold_a) << (SHIFT - 2);
+    assign index_b = 8'(fold_b) << (SHIFT - 2);
 
     // Table
     logic [31:0] entry_a;
