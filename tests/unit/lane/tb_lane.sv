@@ -843,6 +843,19 @@ module tb_lane;
         queue_symbol(1, 7, 0, 3000);
         queue_symbol(3, 8);
         wait_drained(400000);
+        // a new start in the middle of a symbol while the lane is disabled is
+        // not taken, and the tones after it are ignored
+        queue_symbol(0, 9, 0, 500);
+        queue_symbol(1, 10);
+        while (beats.size() > 4096 + 100)
+            @(posedge clk);
+        @(negedge clk);
+        lane_enable = 1'b0;
+        wait_cycles(2000);
+        @(negedge clk);
+        lane_enable = 1'b1;
+        queue_symbol(2, 11);
+        wait_drained(200000);
     endtask
 
     // back to back with no gaps: the last tone waits at the port, and a third
