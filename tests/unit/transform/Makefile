@@ -15,6 +15,7 @@ CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 all: run verilate
 
 cases:
+	mkdir -p $(BUILD)
 	python3 transform_cases.py $(BUILD)/cases --seed $(SEED) > $(BUILD)/cases.log
 
 # four-state run
