@@ -7,10 +7,6 @@
 // in the same cases as in the reference model. The list is read a row of four
 // entries at a time and cut into groups of equal n (one group a cycle at
 // most), which tell for each cycle which quarters hold reserved tones.
-//
-// All decisions for logical pass cycle x (x = 0 is the first frame-buffer
-// read) are taken 17 cycles after start, at x + 16, and the merged tones
-// reach the transform at x + 20.
 module cfr_merge (
     input  logic                 clk,
     input  logic                 reset,
@@ -67,6 +63,13 @@ module cfr_merge (
     } group_t;
 
     typedef struct packed {
+        logic [10:0]     cycle;
+        logic [1:0]      offset;
+        logic [2:0]      last;
+        logic [7:0][1:0] quarter;
+    } group_place_t;
+
+    typedef struct packed {
         logic       valid;
         logic       first;
         logic       last;
@@ -75,7 +78,7 @@ module cfr_merge (
 
     logic        active;
     logic        running;
-    logic [11:0] pass_cycle;
+    logic [4:0]  lead;
     logic [10:0] need_cycle;
     logic        need_window;
 
@@ -120,13 +123,14 @@ module cfr_merge (
     logic [2:0]  group_end;
     logic        row_done;
     logic [1:0]  offset_next;
-    group_t      group_new;
+    group_place_t group_new;
     group_t [3:0] group_fifo;
     logic [1:0]  group_read;
     logic [1:0]  group_write;
     logic [2:0]  group_count;
     logic        group_staged_valid;
-    group_t      group_staged;
+    group_place_t group_staged;
+    group_t      group_written;
     group_t      head;
     logic        group_pop;
 
@@ -134,7 +138,7 @@ module cfr_merge (
     logic [3:0]  hit;
     logic [3:0][8:0] need_entry;
     logic [3:0]  track1_hit;
-    logic [3:0][8:0] track1_entry;
+    logic [8:0]  track1_consumed;
     logic [8:0]  track1_limit;
     logic [3:0]  track2_hit;
     logic [3:0]  track2_late;
@@ -159,21 +163,24 @@ module cfr_merge (
 
     assign running = start || active;
 
-    // pass timing
+    // Pass cycle x (0 at the first frame-buffer read) is decided 16 cycles
+    // after start plus x, one cycle ahead of its read, and its merged tones
+    // reach the transform 4 cycles after that.
     always_ff @(posedge clk) begin
         if (reset) begin
             active <= 1'b0;
-            pass_cycle <= 12'd0;
+            lead <= 5'd0;
             need_cycle <= 11'd0;
             need_window <= 1'b0;
         end else if (!running) begin
-            pass_cycle <= 12'd0;
+            lead <= 5'd0;
             need_cycle <= 11'd0;
             need_window <= 1'b0;
         end else begin
             active <= !reads_done;
-            pass_cycle <= pass_cycle + 12'd1;
-            if (pass_cycle == 12'd15)
+            if (lead != 5'd16)
+                lead <= lead + 5'd1;
+            if (lead == 5'd15)
                 need_window <= 1'b1;
             else if (need_window && need_cycle == 11'd2047)
                 need_window <= 1'b0;
@@ -254,9 +261,8 @@ module cfr_merge (
         end
     end
 
-    // Groups of equal n, at most four entries and never across a half.
-    // Rows wait in a ring of four. The group logic sees the oldest two as one
-    // window of eight entries.
+    // Rows wait in a ring of four, and the group logic sees the oldest two as
+    // one window of eight entries.
     assign current_row = row_queue[row_read];
     assign next_entries = row_queue[row_read + 2'd1].entry;
 
@@ -301,12 +307,21 @@ module cfr_merge (
         group_emit = row_count != 3'd0 && !group_skip && !group_stall
                   && {1'b0, group_count} + {3'd0, group_staged_valid} < 4'd4;
         group_new.cycle = {current_row.half, window[offset].n};
-        group_new.mask = 4'd0;
-        group_new.size = group_end - {1'b0, offset} + 3'd1;
+        group_new.offset = offset;
+        group_new.last = group_end;
+        for (int p = 0; p < 8; p++)
+            group_new.quarter[p] = window[p].quarter;
+    end
+
+    // The quarters of a group are gathered one stage later.
+    always_comb begin
+        group_written.cycle = group_staged.cycle;
+        group_written.size = group_staged.last - {1'b0, group_staged.offset} + 3'd1;
+        group_written.mask = 4'd0;
         for (int j = 0; j < 4; j++) begin
-            place[j] = {1'b0, offset} + 3'(j);
-            if (place[j] <= group_end)
-                group_new.mask[window[place[j]].quarter] = 1'b1;
+            place[j] = {1'b0, group_staged.offset} + 3'(j);
+            if (place[j] <= group_staged.last)
+                group_written.mask[group_staged.quarter[place[j]]] = 1'b1;
         end
     end
 
@@ -344,13 +359,6 @@ module cfr_merge (
     assign group_pop = need_window && group_count != 3'd0 && head.cycle == need_cycle;
     assign hit = group_pop ? head.mask : 4'd0;
 
-    always_comb begin
-        for (int q = 0; q < 4; q++) begin
-            need_entry[q] = consumed;
-            for (int p = 0; p < q; p++)
-                need_entry[q] = need_entry[q] + {8'd0, head.mask[p]};
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (reset || !running) begin
@@ -378,7 +386,7 @@ module cfr_merge (
     always_ff @(posedge data_clk) begin
         group_staged <= group_new;
         if (group_staged_valid)
-            group_fifo[group_write] <= group_staged;
+            group_fifo[group_write] <= group_written;
     end
 
     // control pipeline to the merge stage
@@ -400,18 +408,27 @@ module cfr_merge (
             track1_hit <= hit;
             track2_hit <= track1_hit;
             for (int q = 0; q < 4; q++)
-                track2_late[q] <= track1_hit[q] && track1_entry[q] >= track1_limit;
+                track2_late[q] <= track1_hit[q] && need_entry[q] >= track1_limit;
             track3_hit <= track2_hit;
             track3_late <= track2_late;
             value_valid <= {value_valid[1:0], fetch};
         end
     end
 
+    // entry number of each hit, from the count met before the cycle
+    always_comb begin
+        for (int q = 0; q < 4; q++) begin
+            need_entry[q] = track1_consumed;
+            for (int p = 0; p < q; p++)
+                need_entry[q] = need_entry[q] + {8'd0, track1_hit[p]};
+        end
+    end
+
     always_ff @(posedge clk) begin
-        track1_entry <= need_entry;
+        track1_consumed <= consumed;
         track1_limit <= issued_before;
         for (int q = 0; q < 4; q++) begin
-            track2_slot[q] <= track1_entry[q][3:0];
+            track2_slot[q] <= need_entry[q][3:0];
             track3_slot[q] <= track2_slot[q];
         end
         value_slot <= {value_slot[1:0], issued[3:0]};
