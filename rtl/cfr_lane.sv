@@ -84,6 +84,7 @@ module cfr_lane #(
     logic             symbol_drop;
     logic             symbol_release;
     logic             event_slot;
+    logic [1:0]       event_profile;
     logic             receiving;
     logic             write_request;
     logic             write_slot;
@@ -179,6 +180,7 @@ module cfr_lane #(
         .map_data_q      (map_data_q),
         .map_index       (map_index),
         .map_start       (map_start),
+        .map_profile     (map_profile),
         .start_permitted (start_permitted),
         .slot_empty      (slot_empty),
         .other_pending   (other_pending),
@@ -187,6 +189,7 @@ module cfr_lane #(
         .symbol_drop     (symbol_drop),
         .symbol_release  (symbol_release),
         .event_slot      (event_slot),
+        .event_profile   (event_profile),
         .receiving       (receiving),
         .write_request   (write_request),
         .write_slot      (write_slot),
@@ -205,11 +208,11 @@ module cfr_lane #(
         .step            (step),
         .clip            (clip),
         .count           (count),
-        .map_profile     (map_profile),
         .symbol_start    (symbol_start),
         .symbol_complete (symbol_complete),
         .symbol_release  (symbol_release),
         .event_slot      (event_slot),
+        .event_profile   (event_profile),
         .start_permitted (start_permitted),
         .slot_empty      (slot_empty),
         .other_pending   (other_pending),

@@ -4,7 +4,9 @@
 // A symbol starts with map_start at index 0 and takes one free slot. A tone out
 // of sequence drops the symbol, frees its slot and counts one, after which tones
 // are ignored until the next map_start at index 0. map_ready is computed one
-// cycle ahead from the state that the current transfer leaves behind.
+// cycle ahead from the state that the current transfer leaves behind. Symbol
+// events and frame-buffer writes leave through registers, because the port
+// inputs arrive late in the cycle.
 module cfr_packer (
     input  logic         clk,
     input  logic         reset,
@@ -17,21 +19,23 @@ module cfr_packer (
     input  logic [15:0]  map_data_q,
     input  logic [11:0]  map_index,
     input  logic         map_start,
+    input  logic [1:0]   map_profile,
 
     // admission
     input  logic         start_permitted,
     input  logic [1:0]   slot_empty,
     input  logic [1:0]   other_pending,
 
-    // symbol events
+    // symbol events, a cycle after the tone
     output logic         symbol_start,
     output logic         symbol_complete,
     output logic         symbol_drop,
     output logic         symbol_release,
     output logic         event_slot,
+    output logic [1:0]   event_profile,
     output logic         receiving,
 
-    // frame-buffer write, controls for the next cycle
+    // frame-buffer write, a cycle after the word's last tone
     output logic         write_request,
     output logic         write_slot,
     output logic [1:0]   write_quarter,
@@ -41,6 +45,7 @@ module cfr_packer (
 
     logic        ignoring;
     logic        fill_slot;
+    logic        fill_free;
     logic [11:0] expected;
 
     logic        transfer;
@@ -49,6 +54,10 @@ module cfr_packer (
     logic        advance;
     logic        restart;
     logic        first_tone;
+    logic        starting;
+    logic        completing;
+    logic        dropping;
+    logic        releasing;
     logic        free_slot;
     logic        new_slot;
 
@@ -57,6 +66,7 @@ module cfr_packer (
     logic        ready_next;
 
     logic        data_clk;
+    logic        word_clk;
     logic [31:0] tone;
     logic [31:0] tone_2;
     logic [31:0] tone_1;
@@ -70,26 +80,29 @@ module cfr_packer (
     assign advance = transfer && receiving && in_order;
     assign restart = transfer && receiving && !in_order && start_tone && start_permitted;
     assign first_tone = transfer && !receiving && start_tone;
-    assign symbol_start = first_tone || restart;
-    assign symbol_complete = advance && expected == 12'd4095;
-    assign symbol_drop = transfer && !ignoring && !advance && !first_tone;
-    assign symbol_release = transfer && receiving && !advance;
+    assign starting = first_tone || restart;
+    assign completing = advance && expected == 12'd4095;
+    assign dropping = transfer && !ignoring && !advance && !first_tone;
+    assign releasing = transfer && receiving && !advance;
 
-    assign free_slot = slot_empty[0] || slot_empty[1];
-    assign new_slot = slot_empty[0] ? 1'b0 : 1'b1;
-    assign event_slot = first_tone ? new_slot : fill_slot;
+    // The sequencer shows a slot that we free two cycles late, so we keep
+    // using our own freed slot until then.
+    assign free_slot = fill_free || slot_empty[0] || slot_empty[1];
+    assign new_slot = fill_free ? fill_slot : slot_empty[0] ? 1'b0 : 1'b1;
 
     // symbol state
     always_ff @(posedge clk) begin
         if (reset) begin
             receiving <= 1'b0;
             ignoring <= 1'b0;
+            fill_free <= 1'b0;
             expected <= 12'd0;
             fill_slot <= 1'b0;
         end else if (transfer) begin
             if (first_tone) begin
                 receiving <= 1'b1;
                 ignoring <= 1'b0;
+                fill_free <= 1'b0;
                 expected <= 12'd1;
                 fill_slot <= new_slot;
             end else if (restart) begin
@@ -100,8 +113,28 @@ module cfr_packer (
             end else begin
                 receiving <= 1'b0;
                 ignoring <= 1'b1;
+                fill_free <= fill_free || receiving;
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            symbol_start <= 1'b0;
+            symbol_complete <= 1'b0;
+            symbol_drop <= 1'b0;
+            symbol_release <= 1'b0;
+        end else begin
+            symbol_start <= starting;
+            symbol_complete <= completing;
+            symbol_drop <= dropping;
+            symbol_release <= releasing;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        event_slot <= first_tone ? new_slot : fill_slot;
+        event_profile <= map_profile;
     end
 
     // Outcomes that do not depend on the tone now at the port are prepared from
@@ -136,18 +169,38 @@ module cfr_packer (
         .gated_clk   (data_clk)
     );
 
+    // The word register loads only with a word's last tone, so that it holds
+    // through the write two cycles later.
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      ((transfer && expected[1:0] == 2'd3) || reset),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+    );
+
     assign tone = {map_data_q, map_data_i};
 
     always_ff @(posedge data_clk) begin
         tone_2 <= tone;
         tone_1 <= tone_2;
         tone_0 <= tone_1;
+    end
+
+    always_ff @(posedge word_clk) begin
         write_data <= {tone, tone_2, tone_1, tone_0};
     end
 
-    assign write_request = advance && expected[1:0] == 2'd3;
-    assign write_slot = fill_slot;
-    assign write_quarter = expected[11:10];
-    assign write_word = expected[9:2];
+    always_ff @(posedge clk) begin
+        if (reset)
+            write_request <= 1'b0;
+        else
+            write_request <= advance && expected[1:0] == 2'd3;
+    end
+
+    always_ff @(posedge clk) begin
+        write_slot <= fill_slot;
+        write_quarter <= expected[11:10];
+        write_word <= expected[9:2];
+    end
 
 endmodule

@@ -18,13 +18,13 @@ module cfr_sequencer (
     input  logic [15:0]     step,
     input  logic [3:0][15:0] clip,
     input  logic [3:0][7:0] count,
-    input  logic [1:0]      map_profile,
 
     // packer
     input  logic            symbol_start,
     input  logic            symbol_complete,
     input  logic            symbol_release,
     input  logic            event_slot,
+    input  logic [1:0]      event_profile,
     output logic            start_permitted,
     output logic [1:0]      slot_empty,
     output logic [1:0]      other_pending,
@@ -137,11 +137,11 @@ module cfr_sequencer (
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
             if (symbol_start && event_slot == s[0]) begin
-                snapshot_profile[s] <= map_profile;
+                snapshot_profile[s] <= event_profile;
                 snapshot_iterations[s] <= iterations;
                 snapshot_step[s] <= step;
-                snapshot_clip[s] <= clip[map_profile];
-                snapshot_count[s] <= count[map_profile];
+                snapshot_clip[s] <= clip[event_profile];
+                snapshot_count[s] <= count[event_profile];
             end
         end
     end
