@@ -4,6 +4,7 @@ include $(ROOT)/tools/tools.mk
 
 BUILD ?= $(ROOT)/build/unit/lane
 SEED ?= 1
+THREADS ?= 4
 TESTS ?= packing malformed admission snapshot overrun reset
 CASES ?= normal alternating clamped dense_maps no_iterations overrun peaks saturation workload
 
@@ -28,21 +29,23 @@ run: $(TESTS) $(CASE_TARGETS)
 
 $(TESTS):
 	@mkdir -p $(BUILD)
-	@$(SIM_RUN) --top tb_lane --seed $(SEED) $(DEFINES) $(SOURCES) +test=$@ \
+	@$(SIM_RUN) --threads 1 --build-threads $(THREADS) --top tb_lane --seed $(SEED) \
+	    $(DEFINES) $(SOURCES) +test=$@ \
 	    > $(BUILD)/$@.log 2>&1; status=$$?; \
 	    grep -E "FIGURE|TEST|ERROR|note:" $(BUILD)/$@.log; \
 	    grep -q "TEST PASS" $(BUILD)/$@.log && [ $$status -eq 0 ]
 
 $(CASE_TARGETS): case_%:
 	@mkdir -p $(BUILD)
-	@$(SIM_RUN) --top tb_lane --seed $(SEED) $(DEFINES) $(SOURCES) +case=$(ROOT)/tests/cases/$* \
+	@$(SIM_RUN) --threads 1 --build-threads $(THREADS) --top tb_lane --seed $(SEED) \
+	    $(DEFINES) $(SOURCES) +case=$(ROOT)/tests/cases/$* \
 	    > $(BUILD)/case_$*.log 2>&1; status=$$?; \
 	    grep -E "FIGURE|TEST|ERROR|note:" $(BUILD)/case_$*.log; \
 	    grep -q "TEST PASS" $(BUILD)/case_$*.log && [ $$status -eq 0 ]
 
 verilate:
 	@mkdir -p $(BUILD)
-	$(SIM_VERILATE) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	$(SIM_VERILATE) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    $(subst +define+,-D,$(DEFINES)) --top-module tb_lane \
 	    --Mdir $(BUILD)/obj $(SOURCES)
 	@for test in $(TESTS); do \
