@@ -99,11 +99,12 @@ an index out of sequence, or a ``map_start`` tone with index other than 0 ends
 the symbol in progress as malformed: the slot is freed, the lane's dropped
 symbol counter counts one, and the lane ignores tones until the next
 ``map_start`` with index 0 (which may be the tone that caused the drop). A
-symbol whose 4,096 tones arrived is complete. Tones that arrive while no
-symbol is in progress and that do not start one (``map_start`` low, or
-``map_start`` with an index other than 0) are accepted and ignored. The first
-such tone right after a complete symbol counts one dropped symbol, because it
-marks a long symbol; the tones after it are not counted.
+symbol whose 4,096 tones arrived is complete. While the lane waits for a
+symbol (after a complete symbol or a reset), a tone that does not start one
+(``map_start`` low, or ``map_start`` with an index other than 0) counts one
+dropped symbol, because it marks a long or misaligned symbol, and the lane
+then ignores tones until the next ``map_start`` with index 0 without counting
+them. A complete symbol is kept even when such a tone follows it.
 
 Configuration snapshot
 ----------------------
@@ -241,7 +242,7 @@ Peak search
 
 The peak search takes the transform's output, two samples a cycle, each with
 its position ``n = bitrev12(q)``, where ``q`` is its place in output order. It
-computes ``mag = I*I + Q*Q`` (unsigned) and compares it with ``clip*clip`` for
+computes ``mag = I*I + Q*Q`` (unsigned, 32 bits, because (-32768, -32768) gives 2**31) and compares it with ``clip*clip`` for
 the symbol's clip level. Of the samples with ``mag > clip*clip`` it keeps the
 eight largest ``mag``; between equal ``mag`` the one earlier in output order
 wins (within a cycle, the first of the pair). Fewer than eight peaks, or none,
@@ -261,7 +262,7 @@ For each list entry (tone ``t``, rank ``k``) and each kept peak ``i`` (position
 
   acc = sum_i cmul(e_i, conj(W(t*n_i mod 4096)))      # each term rounded, not saturated
 
-The sum is exact (21 bits). The kernel weight of profile ``p`` and rank ``k``,
+The sum is exact (22 bits, enough for any loaded table). The kernel weight of profile ``p`` and rank ``k``,
 ``K``, is word ``64p + (k >> 1)`` of the kernel-spectra macro, half ``k & 1``.
 It is scaled by the step size ``mu`` as it leaves the macro:
 ``Kmu = (rnd(K.re*mu, 16), rnd(K.im*mu, 16))``. The value is then updated::

@@ -335,12 +335,18 @@ class Receiver:
     """Packer rules for one lane: which tone beats form symbols and which are dropped."""
 
     def __init__(self):
-        self.state = "idle"
+        self.state = "waiting"
         self.expected = 0
         self.symbols = []
         self.dropped = 0
         self._profile = 0
         self._tones = []
+
+    def _begin(self, profile, value):
+        self.state = "receiving"
+        self._profile = profile
+        self._tones = [value]
+        self.expected = 1
 
     def tone(self, start, index, profile, value):
         if self.state == "receiving":
@@ -349,21 +355,20 @@ class Receiver:
                 self.expected += 1
                 if self.expected == N:
                     self.symbols.append((self._profile, self._tones))
-                    self.state = "complete"
+                    self.state = "waiting"
                 return
             self.dropped += 1
-            self.state = "idle"
-        elif self.state == "complete":
-            self.state = "idle"
-            if not start:
-                self.dropped += 1
-                return
+            if start and index == 0:
+                self._begin(profile, value)
+            else:
+                self.state = "ignoring"
+            return
 
         if start and index == 0:
-            self.state = "receiving"
-            self._profile = profile
-            self._tones = [value]
-            self.expected = 1
+            self._begin(profile, value)
+        elif self.state == "waiting":
+            self.dropped += 1
+            self.state = "ignoring"
 
 
 # Reserved-tone list and merge
