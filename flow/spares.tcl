@@ -52,7 +52,7 @@ foreach {group prefix clock} $groups {
             set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$index]
             foreach pin [$inst getITerms] {
                 set mterm [$pin getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
                 if {[$mterm getName] eq "CLK"} {
                     $pin connect [$block findNet $clock]
                 } elseif {[$mterm getName] eq "SE"} {
