@@ -1,0 +1,495 @@
+// Runs of tb_augite_cfr, selected by +TEST
+
+    task automatic wait_tones(int lane, longint count);
+        while ((lane == 0 ? u_source0.accepted_tones : u_source1.accepted_tones) < count)
+            @(posedge clk);
+    endtask
+
+    task automatic wait_ready(logic [1:0] pattern, string what, int limit = 6000);
+        for (int waited = 0; waited < limit; waited++) begin
+            @(negedge clk);
+            if ((map_ready & ~pattern) != 0) begin
+                fail($sformatf("%s: map_ready %b while only %b is enabled", what, map_ready, pattern));
+                return;
+            end
+            if (map_ready == pattern)
+                return;
+        end
+        fail($sformatf("%s: map_ready stayed %b, expected %b", what, map_ready, pattern));
+    endtask
+
+    task automatic send_all_back_to_back(int most = MOST_SYMBOLS);
+        for (int lane = 0; lane < LANES; lane++)
+            for (int symbol = 0; symbol < symbols[lane] && symbol < most; symbol++)
+                post_symbol(lane, symbol);
+        wait_lanes();
+    endtask
+
+    // Packets that the node must pass on, or answer without effect.
+    task automatic ring_checks();
+        int unused [] = '{'h003, 'h005, 'h007, 'h00c, 'h00f, 'h012, 'h013, 'h01f, 'h023, 'h02f,
+                          'h033, 'h040, 'h100, 'h800, 'hfff};
+        u_ring.send_packet('{u_ring.header(1'b0, 0, ITERATIONS, 3), 32'h1234_5678});
+        u_ring.send_packet('{u_ring.header(1'b1, 0, ITERATIONS, 0, 1'b1), 32'h0000_0001});
+        u_ring.send_packet('{u_ring.header(1'b1, 3, 5, 1), 32'hdead_beef, 32'h0bad_cafe});
+        u_ring.send_packet('{u_ring.header(1'b1, 0, STEP, 127), 32'h0000_0001});
+        for (int space = 5; space < 8; space++)
+            u_ring.send_packet('{u_ring.header(1'b1, space, 0), 32'h0000_0013});
+        u_ring.send_packet('{u_ring.header(1'b0, 2, 7), 32'h1111_2222, 32'h3333_4444});
+        write_config('h003, 32'hffff_ffff);
+        write_config('h00c, 32'hffff_ffff);
+        u_ring.write_register(TABLE_DROPS, 32'h0000_ffff);
+        u_ring.write_register(DONE, 32'h0000_0055);
+        u_ring.write_register(STATUS, 32'h0000_00ff);
+        foreach (unused[number])
+            u_ring.expect_register(unused[number], 32'h0, "at an unused address");
+        check_mirror("after writes to read-only and unused addresses");
+        u_ring.expect_register(TABLE_DROPS, 32'h0, "after a table write for another node");
+        u_ring.expect_register(DONE, 32'h0, "after a write to a counter");
+    endtask
+
+    // Both lanes at the real symbol rate, for throughput and power.
+    task automatic run_workload();
+        int count;
+        longint start;
+        logic [31:0] value;
+        start_case("tests/cases/workload");
+        ring_checks();
+        load_tables();
+        configure();
+        count = 3;
+        void'($value$plusargs("SYMBOLS=%d", count));
+        start = cycle + 16;
+        for (int symbol = 0; symbol < count; symbol++) begin
+            post_at(0, start + symbol * REAL_SYMBOL_PERIOD);
+            post_symbol(0, symbol);
+            post_at(1, start + 1000 + symbol * REAL_SYMBOL_PERIOD);
+            post_symbol(1, symbol);
+        end
+        check_counters("after the workload");
+        read_status(value);
+        if (value[1:0] !== 2'b11 || value[WRITABLE] !== 1'b0 || value[CURRENT] !== 1'b1 || value[CORE_IN_RESET] !== 1'b0)
+            fail($sformatf("STATUS %08h after the workload", value));
+    endtask
+
+    // Symbols back to back: the last tone waits until the other slot's final pass.
+    task automatic run_back_to_back();
+        int count;
+        int held [LANES];
+        start_case("tests/cases/workload");
+        load_tables();
+        configure();
+        count = 3;
+        void'($value$plusargs("SYMBOLS=%d", count));
+        send_all_back_to_back(count);
+        check_counters("after back-to-back symbols");
+        for (int lane = 0; lane < LANES; lane++) begin
+            held[lane] = 0;
+            for (int symbol = 1; symbol < (lane == 0 ? u_sink0.output_starts.size() : u_sink1.output_starts.size()); symbol++) begin
+                longint taken;
+                longint previous_start;
+                taken = lane == 0 ? u_sink0.output_last_tones[symbol] : u_sink1.output_last_tones[symbol];
+                previous_start = lane == 0 ? u_sink0.output_starts[symbol - 1] : u_sink1.output_starts[symbol - 1];
+                if (taken < previous_start)
+                    held[lane]++;
+                if (taken >= previous_start || previous_start - taken > 3150)
+                    fail($sformatf("lane %0d symbol %0d: last tone taken %0d cycles before the previous symbol's first sample",
+                                   lane, symbol, previous_start - taken));
+            end
+            if (held[lane] == 0)
+                fail($sformatf("lane %0d never held a last tone in back-to-back symbols", lane));
+        end
+    endtask
+
+    // Maps that the merge finds hardest: 128 tones in a row, and pairs n, n+2048.
+    task automatic run_worst_map();
+        bit in_a_row;
+        bit pairs;
+        bit first_not_zero;
+        start_case("tests/cases/dense_maps");
+        in_a_row = 1'b0;
+        pairs = 1'b0;
+        first_not_zero = 1'b0;
+        for (int profile = 0; profile < 4; profile++) begin
+            bit used;
+            bit row;
+            bit paired;
+            bit reserved [TONES];
+            used = 1'b0;
+            for (int lane = 0; lane < LANES; lane++)
+                for (int symbol = 0; symbol < symbols[lane]; symbol++)
+                    used |= profiles[lane][symbol][1:0] == 2'(profile);
+            if (!used || case_count(profile) == 0)
+                continue;
+            if (map_tone(profile, 0) != 0)
+                first_not_zero = 1'b1;
+            if (case_count(profile) != 128)
+                continue;
+            row = 1'b1;
+            foreach (reserved[tone])
+                reserved[tone] = 1'b0;
+            for (int rank = 0; rank < 128; rank++) begin
+                reserved[map_tone(profile, rank)] = 1'b1;
+                if (rank > 0 && (map_tone(profile, rank) != map_tone(profile, rank - 1) + 1
+                                 || map_tone(profile, rank) / 1024 != map_tone(profile, 0) / 1024))
+                    row = 1'b0;
+            end
+            paired = 1'b1;
+            for (int tone = 0; tone < TONES; tone++)
+                if (reserved[tone] && !reserved[(tone + 2048) % TONES])
+                    paired = 1'b0;
+            in_a_row |= row;
+            pairs |= paired;
+        end
+        if (!in_a_row)
+            fail("the case has no profile of 128 reserved tones in a row in one quarter");
+        if (!pairs)
+            fail("the case has no profile of 64 reserved pairs n, n+2048");
+        if (!first_not_zero)
+            fail("the case has no profile whose first reserved tone is not 0");
+        load_tables();
+        configure();
+        send_all_back_to_back();
+        check_counters("after the worst-case maps");
+    endtask
+
+    // Every symbol of a case, back to back.
+    task automatic run_case();
+        start_case("tests/cases/normal");
+        load_tables();
+        configure();
+        send_all_back_to_back();
+        check_counters($sformatf("after the symbols of %s", case_folder));
+    endtask
+
+    // Table writes while tables-valid is 1, and a load with tables-valid 0.
+    task automatic run_tables();
+        logic [31:0] control;
+        logic [31:0] value;
+        longint finished_before;
+        longint tones_before;
+        start_case("tests/cases/normal");
+        load_tables();
+        configure();
+        control = registers[CONTROL];
+
+        // one write into each table during a symbol
+        post_symbol(0, 0);
+        post_symbol(1, 0);
+        wait_lanes();
+        repeat (3000) @(posedge clk);
+        u_ring.write_table(1, 17, ~tables[17]);
+        u_ring.write_table(2, 33, ~tables[256 + 33]);
+        u_ring.write_table(3, 5, ~tables[512 + 5]);
+        u_ring.write_table(4, 3, tables[768 + 3] ^ 64'h0001_0001_0001_0001);
+        table_drops += 4;
+        u_ring.wait_cycles(16);
+        u_ring.expect_register(TABLE_DROPS, table_drops, "after table writes during a symbol");
+        check_counters("after table writes during a symbol");
+
+        // a twiddle word written with tables-valid 0 changes the output
+        write_config(CONTROL, control & ~32'h10);
+        wait_status(WRITABLE, 1'b1, "after clearing tables-valid");
+        refuse_start = 2'b11;
+        u_ring.write_table(1, 17, {tables[17][31:0], tables[17][63:32]});
+        u_ring.wait_cycles(16);
+        u_ring.expect_register(TABLE_DROPS, table_drops, "after a table write with tables-valid 0");
+        refuse_start = 2'b00;
+        write_config(CONTROL, control);
+        wait_status(CURRENT, 1'b1, "after setting tables-valid");
+        post_symbol(0, 1, 1'b1, 1'b1);
+        wait_outputs("with a changed twiddle word");
+        write_config(CONTROL, control & ~32'h10);
+        wait_status(WRITABLE, 1'b1, "after clearing tables-valid again");
+        u_ring.write_table(1, 17, tables[17]);
+        write_config(CONTROL, control);
+        wait_status(CURRENT, 1'b1, "after restoring the twiddle word");
+        post_symbol(0, 1);
+        post_symbol(1, 1);
+        check_counters("after the table reload");
+
+        // A map write in the packet after tables-valid is cleared, while lane 0 takes a
+        // map_start that the cleared bit has not reached yet, must be dropped.
+        finished_before = u_sink0.finished;
+        tones_before = u_source0.accepted_tones;
+        post_symbol(0, 2);
+        wait_tones(0, tones_before + 1);
+        write_config(CONTROL, control & ~32'h10);
+        u_ring.write_table(4, 0, tables[768] ^ 64'h0000_0000_0000_0001);
+        table_drops++;
+        for (int attempt = 0; attempt < 20000; attempt++) begin
+            read_status(value);
+            if (value[WRITABLE]) begin
+                if (value[1:0] !== 2'b11 || value[CURRENT] !== 1'b1)
+                    fail($sformatf("STATUS %08h: writable without a current status of idle lanes", value));
+                if (u_sink0.finished == finished_before)
+                    fail("STATUS writable while lane 0 still held its symbol");
+                break;
+            end
+        end
+        wait_outputs("after the cleared tables-valid");
+        u_ring.expect_register(TABLE_DROPS, table_drops, "after a map write behind a cleared tables-valid");
+        write_config(CONTROL, control);
+        wait_status(CURRENT, 1'b1, "after setting tables-valid");
+        check_counters("after the table channel checks");
+    endtask
+
+    // rst_n alone: long in mid-traffic with ring traffic, then at its minimum length in a final pass.
+    task automatic run_core_reset();
+        logic [31:0] control;
+        logic [31:0] value;
+        start_case("tests/cases/workload");
+        load_tables();
+        configure();
+        control = registers[CONTROL];
+
+        // long, with lane 0 in its second symbol and lane 1 just past its first
+        post_symbol(0, 0);
+        post_symbol(0, 1);
+        post_delay(1, 1500);
+        post_symbol(1, 0);
+        post_symbol(1, 1);
+        wait_tones(0, TONES + 2000);
+        assert_resets(1'b1, 1'b0);
+
+        // the ring works on, and drops table writes with reload set
+        #5.0;
+        u_ring.expect_register(CONTROL, mirror[CONTROL], "in core reset");
+        wait_status(CORE_IN_RESET, 1'b1, "in core reset", 100);
+        write_config(CONTROL, control & ~32'h10);
+        u_ring.write_table(2, 9, tables[256 + 9]);
+        table_drops++;
+        u_ring.wait_cycles(16);
+        u_ring.expect_register(TABLE_DROPS, table_drops, "after a table write in core reset");
+        read_status(value);
+        if (!value[RELOAD])
+            fail($sformatf("STATUS %08h: reload not set by a table write in core reset", value));
+
+        // tones wait from the first cycle after the release
+        wait_lanes();
+        post_symbol(0, 0);
+        post_symbol(1, 0);
+        release_resets(1'b1, 1'b0, 3000.0);
+        first_ring_access(1'b0);
+        wait_status(CORE_IN_RESET, 1'b0, "after the core reset");
+        read_status(value);
+        if (!value[RELOAD])
+            fail($sformatf("STATUS %08h: reload cleared without a write", value));
+        u_ring.write_register(STATUS, 32'h0000_0100);
+        read_status(value);
+        if (value[RELOAD])
+            fail($sformatf("STATUS %08h: reload not cleared by writing 1", value));
+        write_config(CONTROL, control);
+        check_counters("after a core reset in mid-traffic");
+
+        // minimum length during lane 0's final pass
+        post_symbol(0, 1);
+        post_symbol(1, 1);
+        wait_lanes();
+        while (!u_sink0.active)
+            @(posedge clk);
+        repeat ($urandom_range(1500)) @(posedge clk);
+        assert_resets(1'b1, 1'b0);
+        #5.0;
+        post_symbol(0, 2);
+        post_symbol(1, 2);
+        release_resets(1'b1, 1'b0);
+        #0.01;
+        first_ring_access(1'b0);
+        check_counters("after a short core reset");
+    endtask
+
+    // ring_rst_n alone in mid-traffic, in mid-packet, then both resets together.
+    task automatic run_ring_reset();
+        start_case("tests/cases/normal");
+        load_tables();
+        configure();
+
+        // lanes finish what they hold, lane 1 in mid-symbol
+        post_symbol(0, 0);
+        post_delay(1, 3000);
+        post_symbol(1, 0);
+        wait_tones(1, 1500);
+        assert_resets(1'b0, 1'b1);
+        #12.0;
+        u_ring.send_packet('{u_ring.header(1'b0, 0, CONTROL), 32'h0});
+        release_resets(1'b0, 1'b1);
+        first_ring_access(1'b1);
+        check_mirror("after a ring reset");
+        u_ring.expect_register(TABLE_DROPS, 32'h0, "after a ring reset");
+        wait_outputs("after a ring reset in mid-traffic");
+
+        // a ring reset in mid-packet, then a read and a write
+        u_ring.send_packet('{u_ring.header(1'b1, 0, PROFILE)});
+        pulse_resets(1'b0, 1'b1);
+        u_ring.wait_cycles(5);
+        u_ring.send_packet('{32'h0040_1234}, 1'b0);
+        u_ring.send_packet('{u_ring.header(1'b1, 0, PROFILE), 32'h0000_0001}, 1'b0);
+        u_ring.expect_register(PROFILE, mirror[PROFILE], "after a ring reset in mid-packet");
+        write_config(PROFILE, registers[PROFILE]);
+        u_ring.expect_register(PROFILE, mirror[PROFILE], "written after a ring reset in mid-packet");
+
+        configure();
+        post_symbol(0, 1);
+        post_symbol(1, 1);
+        check_counters("after the ring resets");
+
+        // both resets together, lane 0 in its final pass
+        post_symbol(0, 2);
+        post_delay(1, 2500);
+        post_symbol(1, 2);
+        wait_lanes();
+        while (!u_sink0.active)
+            @(posedge clk);
+        assert_resets(1'b1, 1'b1);
+        #20.0;
+        post_symbol(0, 0);
+        post_symbol(1, 0);
+        release_resets(1'b1, 1'b1);
+        #0.01;
+        first_ring_access(1'b1);
+        u_ring.wait_cycles(2);
+        check_mirror("after both resets");
+        configure();
+        check_counters("after both resets");
+    endtask
+
+    // Resets from a random start, at their minimum length, in each cycle of a
+    // configuration transfer.
+    task automatic run_reset_sweep();
+        logic [31:0] control;
+        int sweep;
+        start_case("tests/cases/workload");
+        load_tables();
+        configure();
+        control = registers[CONTROL];
+        if (control[1:0] != 2'b11 || !control[4])
+            fail("the case must enable both lanes");
+
+        // rst_n in each clk cycle of a transfer
+        sweep = 100;
+        void'($value$plusargs("SWEEP=%d", sweep));
+        for (int offset = 0; offset < sweep; offset++) begin
+            logic [1:0] pattern;
+            pattern = offset % 2 == 1 ? 2'b01 : 2'b10;
+            write_config(CONTROL, {control[31:2], pattern});
+            repeat (offset) @(posedge clk);
+            pulse_resets(1'b1, 1'b0);
+            wait_ready(pattern, $sformatf("core reset %0d cycles into a transfer", offset));
+        end
+
+        // ring_rst_n in each ring cycle of a transfer
+        for (int offset = 0; offset < 12; offset++) begin
+            write_config(CONTROL, {control[31:2], 2'b01});
+            u_ring.wait_cycles(offset);
+            pulse_resets(1'b0, 1'b1);
+            repeat (300) @(posedge clk);
+            if (map_ready != 2'b00)
+                fail($sformatf("map_ready %b after a ring reset %0d cycles into a transfer", map_ready, offset));
+            configure(1'b1, {control[31:2], 2'b10});
+            wait_ready(2'b10, $sformatf("ring reset %0d cycles into a transfer", offset));
+        end
+
+        // the copy after a core reset in mid-transfer is the last one written
+        write_config(CONTROL, control);
+        write_config(STEP, registers[STEP] ^ 32'h0000_1357);
+        wait_status(CURRENT, 1'b1, "after a step change");
+        write_config(STEP, registers[STEP]);
+        repeat (20) @(posedge clk);
+        pulse_resets(1'b1, 1'b0);
+        post_symbol(0, 0);
+        post_symbol(1, 0);
+        check_counters("after the reset sweep");
+
+        // both at their minimum length in mid-transfer
+        write_config(STEP, registers[STEP] ^ 32'h0000_0246);
+        repeat (10) @(posedge clk);
+        pulse_resets(1'b1, 1'b1);
+        u_ring.wait_cycles(4);
+        check_mirror("after both resets");
+        configure();
+        post_symbol(0, 1);
+        post_symbol(1, 1);
+        check_counters("after both resets at their minimum length");
+    endtask
+
+    // Symbol B waits in the other slot while A runs; a clip change and a ring reset
+    // between B's map_start and its first pass must not reach B.
+    task automatic run_snapshot();
+        int first [LANES];
+        int second [LANES];
+        longint tones_before [LANES];
+        start_case("tests/cases/alternating");
+        for (int lane = 0; lane < LANES; lane++) begin
+            first[lane] = 0;
+            second[lane] = -1;
+            for (int symbol = 1; symbol < symbols[lane] && second[lane] < 0; symbol++)
+                if (profiles[lane][symbol] != profiles[lane][0])
+                    second[lane] = symbol;
+            if (second[lane] < 0) begin
+                fail($sformatf("the case has no two profiles for lane %0d", lane));
+                second[lane] = 1;
+            end
+        end
+        load_tables();
+        configure();
+        tones_before[0] = u_source0.accepted_tones;
+        tones_before[1] = u_source1.accepted_tones;
+        for (int lane = 0; lane < LANES; lane++) begin
+            post_symbol(lane, first[lane]);
+            post_symbol(lane, second[lane]);
+        end
+        wait_tones(0, tones_before[0] + TONES + 1);
+        wait_tones(1, tones_before[1] + TONES + 1);
+        for (int profile = 0; profile < 4; profile++)
+            write_config(PROFILE + profile, registers[PROFILE + profile] ^ 32'h0000_0c00);
+        wait_status(CURRENT, 1'b1, "after the clip change");
+        repeat (3000) @(posedge clk);
+        if (u_sink0.finished + u_sink1.finished != 0)
+            fail("the first symbols finished before the ring reset");
+        pulse_resets(1'b0, 1'b1);
+        wait_outputs("after the snapshot checks");
+        configure();
+        check_counters("after the snapshot checks");
+    endtask
+
+    // Clamped register writes and malformed symbols.
+    task automatic run_malformed();
+        bit clamped;
+        start_case("tests/cases/clamped");
+        load_tables();
+        configure();
+
+        if (case_iterations() != 4)
+            fail("the case must run four iterations for the clamp check");
+        write_config(ITERATIONS, 7);
+        u_ring.expect_register(ITERATIONS, 4, "after writing 7");
+        clamped = 1'b0;
+        for (int profile = 0; profile < 4; profile++)
+            if (case_count(profile) == 128) begin
+                write_config(PROFILE + profile, {8'd0, 8'd200, registers[PROFILE + profile][15:0]});
+                u_ring.expect_register(PROFILE + profile, mirror[PROFILE + profile], "after writing a count of 200");
+                clamped = 1'b1;
+            end
+        if (!clamped)
+            fail("the case has no profile with 128 reserved tones for the clamp check");
+        wait_status(CURRENT, 1'b1, "after the clamped writes");
+
+        // lane 0: a symbol cut short at 4093 by the next map_start, then one with a gap
+        // in its indices, then one whose profile input changes after its map_start
+        post_partial(0, 2, 0, 4093);
+        post_symbol(0, 0);
+        post_partial(0, 1, 0, 4095, 1'b1, 1000);
+        post_symbol(0, 1, 1'b1, 1'b0, 1'b1);
+        dropped_count[0] += 2;
+
+        // lane 1: a tone after a complete symbol, then a map_start at index 5 in mid-symbol
+        post_symbol(1, 0);
+        post_tone(1, 0, 0, 1'b0);
+        post_partial(1, 1, 0, 99);
+        post_tone(1, 1, 5, 1'b1);
+        post_partial(1, 1, 6, 200, 1'b0);
+        post_symbol(1, 1);
+        dropped_count[1] += 2;
+        check_counters("after malformed symbols");
+    endtask
