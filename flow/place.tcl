@@ -13,8 +13,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Flops and clock gates stay RVT, as synthesis left them.
 set_dont_use {
     DFFHQx4_ASAP7_75t_* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
     DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
@@ -38,11 +40,11 @@ report_wns >> $reports/timing.txt
 report_worst_slack -max >> $reports/timing.txt
 report_worst_slack -min >> $reports/timing.txt
 foreach clock {clk ring_clk} {
-    puts $clock
-    report_checks -path_delay max -to [get_clocks $clock] -format end -group_path_count 1
+    report_checks -path_delay max -path_group $clock -group_path_count 5 -format end
+    report_checks -path_delay max -path_group $clock -group_path_count 10 -fields {slew cap fanout} \
+        -digits 1 > $reports/worst_$clock.txt
 }
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $reports/worst_paths.txt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format end > $reports/groups.txt
 
 # named paths
 # The phase-table address register drives the macro directly, and its read data go straight

@@ -300,6 +300,13 @@ def main():
     else:
         check("m7", False, "the DEF has no M7 tracks")
 
+    # thresholds
+    slvt = sum(1 for name, master, box in cells if master.endswith("_SL"))
+    registers = [master for name, master, box in cells if re.match(r"(DFF|SDF|ICG)", master)]
+    other = [master for master in registers if not master.endswith("_R")]
+    check("vt", slvt <= 0.25 * len(cells) and not other,
+          "SLVT %.1f%% of %d cells, %d flops and clock gates off RVT" % (100.0 * slvt / len(cells), len(cells), len(other)))
+
     # scan
     flops = defaultdict(int)
     for name, (master, place) in design["components"].items():
