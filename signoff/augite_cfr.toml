@@ -35,5 +35,8 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# activity of the symbols at the real rate, after the table load
 [power]
 workload = "TEST=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -368,17 +368,27 @@ module tb_augite_cfr;
     endfunction
 
     // tables over the ring, with tables-valid 0
+    logic [63:0] table_loaded [TABLE_WORDS];
+    bit table_known [TABLE_WORDS];
+
+    initial
+        foreach (table_known[word])
+            table_known[word] = 1'b0;
+
     task automatic load_tables();
         logic [31:0] control;
         control = mirror[CONTROL];
         if (control[4])
             write_config(CONTROL, control & ~32'h10);
         wait_status(WRITABLE, 1'b1, "before the table load");
-        // Kernel words of profiles that no symbol of the case uses are never read, so
-        // they are left out to shorten the load.
+        // Kernel words of profiles that no symbol of the case uses are never read, and
+        // words already loaded by an earlier case are kept, to shorten the load.
         for (int word = 0; word < TABLE_WORDS; word++)
-            if (word / 256 != 2 || profile_used((word % 256) / 64))
+            if ((word / 256 != 2 || profile_used((word % 256) / 64)) && !(table_known[word] && table_loaded[word] == tables[word])) begin
                 u_ring.write_table(1 + word / 256, word % 256, tables[word]);
+                table_loaded[word] = tables[word];
+                table_known[word] = 1'b1;
+            end
         u_ring.wait_cycles(16);
         u_ring.expect_register(TABLE_DROPS, table_drops, "after the table load");
     endtask
@@ -658,15 +668,19 @@ module tb_augite_cfr;
         int probe_profile [LANES];
         wait_outputs("before the gap probe");
         need_full = 2'b00;
+        // The gap grows with the reserved count, so the probe takes the largest one.
         for (int lane = 0; lane < LANES; lane++) begin
+            int best_count;
             probe_profile[lane] = int'(profiles[lane][0][1:0]);
             need_full[lane] = 1'b1;
+            best_count = -1;
             foreach (clean_latency[lane][key]) begin
                 int iterations, count;
                 void'($sscanf(key, "%d/%d", iterations, count));
-                if (iterations > 0 && count == current_count(clean_profile[lane][key])) begin
+                if (iterations > 0 && count == current_count(clean_profile[lane][key]) && count > best_count) begin
                     need_full[lane] = 1'b0;
                     probe_profile[lane] = clean_profile[lane][key];
+                    best_count = count;
                 end
             end
         end
@@ -738,7 +752,7 @@ module tb_augite_cfr;
             "workload":      run_workload();
             "back_to_back":  run_back_to_back();
             "worst_map":     run_worst_map();
-            "case":          run_case();
+            "crafted":       run_crafted();
             "tables":        run_tables();
             "core_reset":    run_core_reset();
             "ring_reset":    run_ring_reset();

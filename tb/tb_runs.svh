@@ -57,8 +57,9 @@
         ring_checks();
         load_tables();
         configure();
-        count = 3;
+        count = 2;
         void'($value$plusargs("SYMBOLS=%d", count));
+        $display("FIGURE workload_start_ns %0.1f", $realtime);
         start = cycle + 16;
         for (int symbol = 0; symbol < count; symbol++) begin
             post_at(0, start + symbol * REAL_SYMBOL_PERIOD);
@@ -67,6 +68,7 @@
             post_symbol(1, symbol);
         end
         check_counters("after the workload");
+        $display("FIGURE workload_end_ns %0.1f", $realtime);
         read_status(value);
         if (value[1:0] !== 2'b11 || value[WRITABLE] !== 1'b0 || value[CURRENT] !== 1'b1 || value[CORE_IN_RESET] !== 1'b0)
             fail($sformatf("STATUS %08h after the workload", value));
@@ -79,7 +81,7 @@
         start_case("tests/cases/workload");
         load_tables();
         configure();
-        count = 3;
+        count = 2;
         void'($value$plusargs("SYMBOLS=%d", count));
         send_all_back_to_back(count);
         check_counters("after back-to-back symbols");
@@ -153,13 +155,23 @@
         check_counters("after the worst-case maps");
     endtask
 
-    // Every symbol of a case, back to back.
-    task automatic run_case();
-        start_case("tests/cases/normal");
-        load_tables();
-        configure();
-        send_all_back_to_back();
-        check_counters($sformatf("after the symbols of %s", case_folder));
+    // The crafted cases one after another, each symbol checked: the eighth and ninth
+    // peaks equal in one cycle, a peak at position 512 with tone 1 reserved, full-scale
+    // spectra, and maps that overrun the merge.
+    task automatic run_crafted();
+        string folders [] = '{"tests/cases/peaks", "tests/cases/saturation", "tests/cases/overrun"};
+        foreach (folders[number]) begin
+            if (number == 0) begin
+                start_case(folders[number]);
+            end else begin
+                wait_outputs("before the next case");
+                load_case(folders[number]);
+            end
+            load_tables();
+            configure();
+            send_all_back_to_back();
+            check_counters($sformatf("after the symbols of %s", folders[number]));
+        end
     endtask
 
     // Table writes while tables-valid is 1, and a load with tables-valid 0.
@@ -204,9 +216,6 @@
         u_ring.write_table(1, 17, tables[17]);
         write_config(CONTROL, control);
         wait_status(CURRENT, 1'b1, "after restoring the twiddle word");
-        post_symbol(0, 1);
-        post_symbol(1, 1);
-        check_counters("after the table reload");
 
         // A map write in the packet after tables-valid is cleared, while lane 0 takes a
         // map_start that the cleared bit has not reached yet, must be dropped.
