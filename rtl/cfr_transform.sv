@@ -468,14 +468,18 @@ module cfr_transform (
         .twiddle_b (twiddle2_b)
     );
 
-    cfr_transform_complex_multiplier u_multiply2_a (
+    cfr_transform_complex_multiplier #(
+        .TWIDDLE_WIDTH (16)
+    ) u_multiply2_a (
         .clk     (gated_clk),
         .sample  (twiddle2_in_a),
         .twiddle (twiddle2_a),
         .product (stage5_a)
     );
 
-    cfr_transform_complex_multiplier u_multiply2_b (
+    cfr_transform_complex_multiplier #(
+        .TWIDDLE_WIDTH (16)
+    ) u_multiply2_b (
         .clk     (gated_clk),
         .sample  (twiddle2_in_b),
         .twiddle (twiddle2_b),
@@ -617,14 +621,18 @@ module cfr_transform (
         .twiddle_b (twiddle3_b)
     );
 
-    cfr_transform_complex_multiplier u_multiply3_a (
+    cfr_transform_complex_multiplier #(
+        .TWIDDLE_WIDTH (16)
+    ) u_multiply3_a (
         .clk     (gated_clk),
         .sample  (twiddle3_in_a),
         .twiddle (twiddle3_a),
         .product (stage7_a)
     );
 
-    cfr_transform_complex_multiplier u_multiply3_b (
+    cfr_transform_complex_multiplier #(
+        .TWIDDLE_WIDTH (16)
+    ) u_multiply3_b (
         .clk     (gated_clk),
         .sample  (twiddle3_in_b),
         .twiddle (twiddle3_b),
@@ -668,14 +676,18 @@ module cfr_transform (
         .twiddle_b (twiddle4_b)
     );
 
-    cfr_transform_complex_multiplier u_multiply4_a (
+    cfr_transform_complex_multiplier #(
+        .TWIDDLE_WIDTH (16)
+    ) u_multiply4_a (
         .clk     (gated_clk),
         .sample  (twiddle4_in_a),
         .twiddle (twiddle4_a),
         .product (stage9_a)
     );
 
-    cfr_transform_complex_multiplier u_multiply4_b (
+    cfr_transform_complex_multiplier #(
+        .TWIDDLE_WIDTH (16)
+    ) u_multiply4_b (
         .clk     (gated_clk),
         .sample  (twiddle4_in_b),
         .twiddle (twiddle4_b),
@@ -719,14 +731,18 @@ module cfr_transform (
         .twiddle_b (twiddle5_b)
     );
 
-    cfr_transform_complex_multiplier u_multiply5_a (
+    cfr_transform_complex_multiplier #(
+        .TWIDDLE_WIDTH (16)
+    ) u_multiply5_a (
         .clk     (gated_clk),
         .sample  (twiddle5_in_a),
         .twiddle (twiddle5_a),
         .product (stage11_a)
     );
 
-    cfr_transform_complex_multiplier u_multiply5_b (
+    cfr_transform_complex_multiplier #(
+        .TWIDDLE_WIDTH (16)
+    ) u_multiply5_b (
         .clk     (gated_clk),
         .sample  (twiddle5_in_b),
         .twiddle (twiddle5_b),

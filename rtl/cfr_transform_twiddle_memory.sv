@@ -178,9 +178,7 @@ module cfr_transform_twiddle_memory (
     end
 
     // W3 in the second half, W2 in the first
-    cfr_transform_complex_multiplier #(
-        .SATURATE (1'b0)
-    ) u_cube (
+    cfr_transform_rounded_multiplier u_cube (
         .clk     (clk),
         .sample  ({w2_q, w2_i}),
         .twiddle (w1_line[1]),
