@@ -61,7 +61,7 @@
       "+TEST=tables",
       "+TEST=core_reset",
       "+TEST=ring_reset",
-      "+TEST=reset_sweep +verilator+rand+reset+2 +SEED=5",
+      "+TEST=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
       "+TEST=snapshot",
       "+TEST=malformed"
     ]

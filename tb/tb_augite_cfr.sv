@@ -137,9 +137,6 @@ module tb_augite_cfr;
     // clock generation
     initial begin
         int period_ps;
-        int seed;
-        if ($value$plusargs("SEED=%d", seed))
-            void'($urandom(seed));
         void'($value$plusargs("period_ns=%f", clk_period));
         period_ps = int'(clk_period * 1000.0 + 0.5);
         clk_low = (period_ps / 2) / 1000.0;
