@@ -147,12 +147,15 @@ module cfr_updater #(
 
     logic [31:0] weight;
 
-    logic [3:0][21:0] scale_multiplicand;
-    logic [3:0][15:0] scale_multiplier;
-    logic        scale_valid;
-    logic [3:0][29:0] scale_high;
-    logic [3:0][29:0] scale_low;
-    logic signed [39:0] scale_wide [4];
+    logic signed [21:0] held_real;
+    logic signed [21:0] held_imag;
+    logic [31:0] held_weight;
+    logic signed [21:0] scale_multiplicand;
+    logic signed [15:0] scale_multiplier;
+    logic [3:0]  scale_valid;
+    logic signed [29:0] scale_high;
+    logic signed [29:0] scale_low;
+    logic signed [39:0] scale_wide;
 
     logic        delta_valid;
     logic signed [39:0] delta_real;
@@ -495,53 +498,65 @@ module cfr_updater #(
             weight <= kernel_weight;
     end
 
-    // Scaling by the weight, partial products of the weight's halves
-    assign scale_multiplicand[0] = sum_real;
-    assign scale_multiplicand[1] = sum_imag;
-    assign scale_multiplicand[2] = sum_real;
-    assign scale_multiplicand[3] = sum_imag;
-    assign scale_multiplier[0] = weight[15:0];
-    assign scale_multiplier[1] = weight[31:16];
-    assign scale_multiplier[2] = weight[31:16];
-    assign scale_multiplier[3] = weight[15:0];
-
-    for (genvar p = 0; p < 4; p++) begin : gen_scale
-        logic signed [21:0] left;
-        logic signed [15:0] right;
-        logic signed [29:0] by_high;
-        logic signed [29:0] by_low;
-
-        assign left = scale_multiplicand[p];
-        assign right = scale_multiplier[p];
-        assign by_high = left * $signed(right[15:8]);
-        assign by_low = left * $signed({1'b0, right[7:0]});
-
-        always_ff @(posedge gated_clk) begin
-            scale_high[p] <= by_high;
-            scale_low[p] <= by_low;
-        end
-
-        assign scale_wide[p] = ({{10{scale_high[p][29]}}, scale_high[p]} <<< 8) + {{10{scale_low[p][29]}}, scale_low[p]};
+    // Scaling by the weight, one real product a cycle
+    // The sum and the weight are live in the first step only: the next entry's first term
+    // replaces the sum a cycle later, and its weight can arrive a cycle after that. The
+    // other three steps take the copies held in the first.
+    always_ff @(posedge gated_clk) begin
+        if (reset)
+            scale_valid <= 4'd0;
+        else
+            scale_valid <= {scale_valid[2:0], sum_ready};
     end
 
     always_ff @(posedge gated_clk) begin
-        if (reset)
-            scale_valid <= 1'b0;
-        else
-            scale_valid <= sum_ready;
+        if (sum_ready) begin
+            held_real <= sum_real;
+            held_imag <= sum_imag;
+            held_weight <= weight;
+        end
     end
 
-    // Delta before its rounding shift of 9
+    always_comb begin
+        if (scale_valid[0]) begin
+            scale_multiplicand = held_imag;
+            scale_multiplier = held_weight[31:16];
+        end else if (scale_valid[1]) begin
+            scale_multiplicand = held_real;
+            scale_multiplier = held_weight[31:16];
+        end else if (scale_valid[2]) begin
+            scale_multiplicand = held_imag;
+            scale_multiplier = held_weight[15:0];
+        end else begin
+            scale_multiplicand = sum_real;
+            scale_multiplier = weight[15:0];
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        scale_high <= scale_multiplicand * $signed(scale_multiplier[15:8]);
+        scale_low <= scale_multiplicand * $signed({1'b0, scale_multiplier[7:0]});
+    end
+
+    assign scale_wide = ({{10{scale_high[29]}}, scale_high} <<< 8) + {{10{scale_low[29]}}, scale_low};
+
+    // Delta before its rounding shift of 9, re = sr*Kr - si*Ki and im = sr*Ki + si*Kr
     always_ff @(posedge gated_clk) begin
         if (reset)
             delta_valid <= 1'b0;
         else
-            delta_valid <= scale_valid;
+            delta_valid <= scale_valid[3];
     end
 
     always_ff @(posedge gated_clk) begin
-        delta_real <= scale_wide[0] - scale_wide[1] + 40'sd256;
-        delta_imag <= scale_wide[2] + scale_wide[3] + 40'sd256;
+        if (scale_valid[0])
+            delta_real <= scale_wide + 40'sd256;
+        else if (scale_valid[1])
+            delta_real <= delta_real - scale_wide;
+        if (scale_valid[2])
+            delta_imag <= scale_wide + 40'sd256;
+        else if (scale_valid[3])
+            delta_imag <= delta_imag + scale_wide;
     end
 
     // Value read data is registered before use
@@ -575,14 +590,14 @@ module cfr_updater #(
 
     assign value_new = {updated(value_old[31:16], delta_imag), updated(value_old[15:0], delta_real)};
 
-    // Value port: read when the sum is ready, write three cycles later
+    // Value port: read while the second product is scaled, write three cycles later
     always_ff @(posedge gated_clk) begin
         if (reset) begin
             value_request <= 1'b0;
             value_write <= 1'b0;
             value_index <= 7'd0;
         end else begin
-            value_request <= (term_valid && term_peak == 3'd7) || delta_valid;
+            value_request <= scale_valid[1] || delta_valid;
             value_write <= delta_valid;
             if (accept)
                 value_index <= 7'd0;
