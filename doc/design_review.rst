@@ -1,0 +1,197 @@
+augite-CFR design review
+========================
+
+Before design work the plan was given, with the block's requirements only, to
+reviewers who had no part in it, and they tried to break it by working
+concrete cases through it. The table records each fault they could show, with
+its failing case, and the fix that the plan and the specification now carry.
+Rows R15 to R17 come from the same kind of review of the ring's table channel
+and the symbol snapshot, done when those were worked out in detail. A serious
+fault breaks the function or a limit, and a minor one gives a wrong result in
+a corner case or eats a margin.
+
+The tests named in the last column are runs of the top-level testbench (for
+example ``back_to_back``), the four-state reset simulation and the scan shift
+simulation, or stages of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - If the frame buffer supplies only the first stage's pairs, the
+       transform needs delay lines of 1,024, 512 and 256 samples on both
+       paths. That is 3,584 samples against the 2,048 the listed macros hold,
+       plus 510 samples (16,320 flops) for the shorter lines.
+     - The frame buffer's read order supplies the whole first radix-2\
+       :sup:`2` stage pair (tones n, n+1024, n+2048, n+3072 in one cycle).
+       The lines become 512, 512, 256, 256, 128 and 128 samples, one to a
+       listed macro, with 254 samples a lane in flops, and a pass gets about
+       1,024 cycles shorter.
+     - first synthesis (36 macros, flop count per lane), and every testbench
+       run, which checks the transform bit for bit against the model
+   * - R2
+     - serious
+     - Reserved tones that share a read cycle (100 and 2148, say) need two
+       value reads in one cycle from a single-port macro, and lane 1 gets only
+       32 shared-map reads while the merge meets 128 reserved tones in 128
+       cycles. The merge either stalls past 25,200 cycles or merges wrong
+       values.
+     - Each symbol gets a local list of its profile's tones, and the merge
+       fetches values ahead in merge order through a 16-entry queue. The
+       specification states the maps that cannot overrun. For any other map a
+       late value merges as zero and the overrun is counted, as in the model.
+     - ``worst_map`` (128 tones in a row in one quarter, 64 pairs n, n+2048),
+       ``crafted`` (maps that overrun), ``symbol_cycles`` within 25,200
+   * - R3
+     - serious
+     - A table written over the ring while the lanes run meets a read of the
+       single-port twiddle or phase macro and loses a beat, and a map word
+       rewritten in pass 3 puts a reserved value on a data tone.
+     - Tables are written only while tables-valid is 0 and every lane is
+       idle. Clearing tables-valid stops each lane at its next symbol
+       boundary, and any other table write is dropped and counted. The shared
+       macros are split into even and odd cycles between the lanes and give
+       the ring no slot.
+     - ``tables`` (a write into each table during a symbol is dropped,
+       counted and leaves the output unchanged, then a load with tables-valid
+       0 changes it)
+   * - R4
+     - serious
+     - A ring reset alone held ``cp_valid`` low and lost 158 samples in
+       mid-symbol. A core reset alone stopped the ring forwarding and cut the
+       packets of the chip's other blocks.
+     - ``map_ready`` and ``cp_valid`` follow ``rst_n`` only, forwarding
+       follows ``ring_rst_n`` only, and the interface description gives each
+       reset's effect and minimum length.
+     - ``core_reset``, ``ring_reset`` (each alone in mid-traffic, both
+       together, an access in the first cycle after each release)
+   * - R5
+     - serious
+     - With synchronous resets behind idle clock gates, gated flops see no
+       edge during reset, so ``cp_valid`` stays unknown in a four-state run or
+       holds a random 1.
+     - Clock gates pass the clock while their domain is in reset, the flops
+       that drive port controls are never gated, and the minimum reset length
+       includes the gate's latency.
+     - four-state reset simulation (no control output unknown), ``reset_sweep``
+       from a random start
+   * - R6
+     - serious
+     - With a toggle-synchronized configuration, the core's copy after a reset
+       of one domain depends on how many writes came before it (count 4 and
+       enable 1 in the ring, defaults in the lanes).
+     - A four-phase request and acknowledge with both ends reset to idle. The
+       ring side resends the whole configuration after either reset, and a
+       lane keeps ``map_ready`` low until its copy is current.
+     - ``reset_sweep`` (each reset in each cycle of a transfer, from a random
+       start), ``core_reset``, ``ring_reset``
+   * - R7
+     - serious
+     - Out-of-range values and malformed symbols. An iteration count of 5
+       gives 30,300 cycles a symbol, a reserved-tone count of 200 gives a
+       1,660-cycle gap, a ``map_start`` after index 4093 leaves a word
+       unwritten, and a tone after 4095 lands in the slot being iterated.
+     - The iteration count is clamped to 4 and the reserved-tone count to 128
+       when written. The packer drops short, long and out-of-order symbols,
+       frees the slot, counts the event and waits for the next ``map_start``.
+     - ``malformed`` (count 7, reserved count 200, a short symbol, an index
+       gap, a profile change after ``map_start``, a tone after a complete
+       symbol, a ``map_start`` at index 5)
+   * - R8
+     - serious
+     - The latency limit held only for an idle lane. Two symbols back to back
+       at one tone a cycle give about 41,900 cycles from the second one's last
+       tone to its first sample.
+     - ``map_ready`` holds a waiting symbol's last tone until the other slot's
+       symbol starts its final pass, which bounds the latency at about 20,700
+       cycles (the plan, section Cycle budget).
+     - ``back_to_back``, with ``bench_max_latency_cycles`` at most 24,000
+   * - R9
+     - minor
+     - Octant folding into 512 entries has no entry at 45 degrees (addresses
+       512, 1536, 2560 and 3584), so the updater and the transform's W^512 are
+       off by 45 degrees.
+     - The read logic substitutes the constant (11585, 11585) after the read
+       register when the folded entry is 512.
+     - ``crafted`` (tone 1 reserved with a peak at position 512), and the
+       transform against the model in every run
+   * - R10
+     - minor
+     - The phase address used the reserved tone's rank k in place of its tone
+       index.
+     - The address is (t_k x n) mod 4096, with t_k from the lane's list.
+     - ``worst_map`` (a profile whose first reserved tone is not 0), checked
+       against the model
+   * - R11
+     - minor
+     - Frame-buffer pin channels of 10 to 13 um leave rows too short for tap
+       cells and are 94% full with 534 pins.
+     - Channels of at least 14 um, about two thirds full. The macro row is
+       then about 299 um of the 306.
+     - tap rule in the early sign-off check, the floorplan check of channel
+       widths in CI, the global-route congestion map
+   * - R12
+     - minor
+     - A crafted full-scale spectrum drives a transform output to 41,720,
+       beyond 16 bits.
+     - Saturation after every transform stage and in the updater, the same in
+       the model.
+     - ``crafted`` (full-scale spectra)
+   * - R13
+     - minor
+     - Two equal magnitudes in one cycle competing for eighth place have no
+       defined winner.
+     - The first of the pair in output order wins, in the RTL and the model.
+     - ``crafted`` (eighth and ninth peaks equal in one cycle)
+   * - R14
+     - minor
+     - After a ring reset in mid-packet the node takes a data beat for a
+       header.
+     - ``ring_in_start`` and ``ring_out_start`` mark each packet's first
+       beat, and after a reset the node acts on nothing until a start beat.
+     - ``ring_reset`` (a reset in mid-packet, then a read and a write)
+   * - R15
+     - serious
+     - The host clears tables-valid while a lane takes a ``map_start``. A
+       status that the core sent before the cleared bit reached it shows the
+       lane idle, the ring reads that as writable, and a table write reaches a
+       lane that has just started a symbol.
+     - Each status carries the generation of the configuration the core
+       holds. Writable counts only a status with the current generation, in
+       which the lanes' copy has tables-valid 0 and every lane is idle.
+     - ``tables`` (a map write in the packet after tables-valid is cleared,
+       while lane 0 takes a ``map_start``, is dropped and counted)
+   * - R16
+     - serious
+     - Table writes accepted during a core-only reset are lost without a
+       count, and the host believes the tables are loaded.
+     - The ring refuses table writes while it sees the core in reset, counts
+       them and sets the sticky reload bit in STATUS. A transfer still pending
+       when the reset arrives is abandoned, counted and sets reload too.
+     - ``core_reset`` (table writes during the reset, reload set, kept, and
+       cleared by writing 1)
+   * - R17
+     - serious
+     - The reserved-tone list and the configuration snapshot were not tied to
+       a symbol slot. A clip change or a ring reset between a waiting
+       symbol's ``map_start`` and its first pass reaches that symbol.
+     - Each slot takes its own snapshot at ``map_start``, and the list is
+       built when the symbol's processing starts, from the symbol's own
+       profile. Tables cannot change while any slot holds a symbol, so the
+       map it reads is the one in force at ``map_start``.
+     - ``snapshot`` (a clip change and a ring reset while symbol B waits in
+       the other slot)
+
+The reviewers also worked through these and found them sound: the frame
+buffer's packing and slot use, the even and odd sharing of the shared
+macros, the phase-table read path (about 400 ps left after a derated 240 ps
+macro access, an estimate from the typical-only macro timing), the pin
+counts against the edge lengths, the die size from 62% utilization, the ECO
+reserve, and the lockup latch between the two domains in ``shift``.
