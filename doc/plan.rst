@@ -1,0 +1,396 @@
+augite-CFR implementation plan
+==============================
+
+augite-CFR is a flat ASAP7 block with two lanes, each of which takes one 4K
+OFDM symbol at a time from the QAM mapper, runs up to four tone-reservation
+iterations on it and streams the result to the cyclic-prefix inserter. It runs
+at 1.41 GHz (``clk``, 709 ps) with about 85,000 placed cells (estimate) and 36
+SRAM macros. This plan adds the floorplan, clocking, power and the budgets
+behind them to the specification. The ports and registers are in the
+interface description.
+
+Block diagram
+-------------
+
+Tones enter each lane on the west edge and go to the packer, which collects
+four tones into a 128-bit word and writes it into one of the lane's two
+frame-buffer slots. Each slot is four 256x128 macros, one per quarter of the
+symbol. While the mapper fills one slot, the lane iterates on the other.
+
+For a pass, the sequencer reads the four quarters in step. The merge replaces
+each reserved tone by its current value from the lane's 256x32 value macro
+and hands four tones a cycle (n, n+1024, n+2048, n+3072) to the transform.
+The transform's first stage pair works on those four, and ten radix-2 stages
+with delay lines follow, giving two samples a cycle in bit-reversed order. In
+an iteration the samples go to the peak search, which keeps the eight largest
+above the clip level. The updater then reads the phase table once a cycle,
+accumulates each reserved tone's correction, scales it by the kernel weight
+and writes the value back. After the last iteration the final pass sends the
+transform's output east on ``cp_``.
+
+Shared by both lanes, between them at mid-width, are the kernel unit (the
+kernel-spectra macro and the step multiply) and the map unit (the
+reserved-tone map macro). The ring node, on ``ring_clk``, sits near the
+middle of the south edge with the three clock-domain crossings: the
+configuration and the table words towards ``clk``, and the status back.
+
+Transform on the macros
+-----------------------
+
+The 4,096-point transform is six radix-2\ :sup:`2` stage pairs, twelve radix-2
+stages. A two-path feedforward pipeline normally needs a delay, switch and
+delay commutator in front of every stage, to bring sample n and sample
+n + span together. For stage pair 1 the frame buffer does that job itself.
+The four quarters sit in four macros that are read in the same cycle, so the
+tones n, n+1024, n+2048 and n+3072 arrive together and stage pair 1 needs no
+delay line at all. Each word is read twice a pass, once for the first half
+(path A gets ``v0``, path B ``v1``) and once for the second (``v2`` and
+``v3``).
+
+Stages 3 to 12 have spans of 512 down to 1 and need a line of that length on
+each path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - stage
+     - samples a path
+     - first line
+     - second line
+   * - 3
+     - 512
+     - ``u_delay512_a``, 256x64 single-port
+     - ``u_delay512_b``, 256x64 single-port
+   * - 4
+     - 256
+     - ``u_delay256_a``, 256x64 single-port
+     - ``u_delay256_b``, 128x64 two-port
+   * - 5
+     - 128
+     - ``u_delay128_a``, 64x64 two-port
+     - ``u_delay128_b``, 64x64 two-port
+   * - 6 to 12
+     - 64 down to 1
+     - flops
+     - flops
+
+A path brings one sample a cycle and a 64-bit word holds two, so a
+single-port line writes a word in one cycle and reads one in the next. The
+512-sample line fills all 256 words, and the 256-sample lines use 128. The
+flop lines hold 2 x (64 + 32 + ... + 1) = 254 samples a lane, 8,128 flops. A
+path's lines add up to 512 + 256 + ... + 1 = 1,023 samples, which is the
+transform's delay in a pass.
+
+Had the frame buffer supplied only the first stage, the lines would start at
+1,024 samples and need 3,584 samples of macro against the 2,048 listed (the
+design review, row R1).
+
+Twiddle read schedule
+---------------------
+
+Only stage pair 1 reads the twiddle macro. It needs ``W1 = W(n)``, ``W2`` and
+``W3`` for n from 0 to 1023, in both halves of the pass. The macro is read
+once a cycle at ``fold(n) >> 1``, and two pipelined complex multipliers form
+``W2 = W1 x W1`` and ``W3 = W2 x W1``. In the first half path A carries
+``v0``, which needs no twiddle, and path B takes ``W2``. In the second half
+path A takes ``W1`` and path B ``W3``. One read a cycle therefore serves both
+paths, and the macro is never asked for two words at once. For n = 512 the
+fold asks for entry 512, which the read logic replaces by the 45-degree
+constant. The later stages take their twiddles from constant tables in logic.
+
+The updater's phase table is a separate macro with the same layout. Its
+address register drives the macro directly and its read data goes straight
+into the complex multiplier's input register, because both paths cross the
+thinned macro channels and have only one cycle.
+
+Merge and reserved tones
+------------------------
+
+When a symbol's processing starts, the lane copies its profile's reserved
+tones from the shared map into a local list in merge order (by ``t & 1023``,
+then quarter) and clears the values. The build reads the 128 map words on its
+own slot cycles (256 cycles), merges the four quarter runs (128 cycles) and
+writes 128 zero values, which fits the 600 cycles that the specification
+allows.
+
+In a pass the merge fetches values one a cycle in list order into a 16-entry
+queue, starting 16 cycles before the first read and never more than 16 ahead
+of use. A value is usable two cycles after its fetch. A pass reads four tones
+a cycle, so up to four reserved tones can fall in one cycle, and the queue
+has to have fetched them in advance. From the fetch rule, a need r that comes
+16 or more places after a need i is fetched no earlier than
+``c_i + 1 + (r - i - 16)``, so it is in time when ``r - i <= c_r - c_i + 13``.
+In words, a map is supported when no L consecutive values of n carry more
+than L + 13 reserved tones. The values of n are taken modulo 1024, because
+the second half of a pass meets the list again right after the first.
+
+The densest supported map under this rule puts four tones at each of
+n = 0 to 3 (tones 0 to 3, 1024 to 1027, 2048 to 2051 and 3072 to 3075), two at
+n = 4 (tones 4 and 1028) and one at each n from 5 to 114 (tones 5 to 114),
+128 tones in all. Moving any tone of it to a smaller n makes one value late.
+Pairs n, n+2048 at consecutive n are supported for at most 13 pairs, so the
+64-pair map overruns, and a map of 128 tones in a row in one quarter never
+does. A late value merges as zero and the symbol counts one map overrun, as
+the reference model does.
+
+Cycle budget
+------------
+
+All figures are cycles of ``clk`` for one lane. The pipeline depths below are
+estimates until the RTL is complete, and the testbench measures the real
+figures (``symbol_cycles``, ``pass_gap_cycles`` and ``latency_cycles``).
+
+**Pass**, from the first sample into the transform to the last out of the
+peak search: 2,048 read cycles, plus 1,023 cycles of delay lines, plus about
+80 cycles of pipeline (merge registers, stage pairs, twiddle multipliers,
+output saturation and the peak compare, an estimate). That is about 3,150.
+
+**Gap**, from the last sample out of the peak search to the next pass's first
+sample in:
+
+=================================================  ========
+step                                               cycles
+=================================================  ========
+peak search settles its eight peaks                4 (estimate)
+excess unit and updater start                      up to 36 (estimate)
+phase-table reads, 128 tones x 8 peak slots        1,024
+merge prefetch lead before the next pass           16
+total                                              about 1,080
+=================================================  ========
+
+The limit is 1,100. The updater's own budget (done within 1,060 cycles of
+its start) covers the second and third rows and the multiply-accumulate
+tail.
+
+**Symbol**, from the start of the list build to the final pass's last
+sample: 600 + 16 + 4 x (3,150 + 1,080) + 3,150 = 20,686, about 20,700 against
+the limit of 25,200. The shortest symbol period is 20.94 us, 29,534 cycles,
+so a lane keeps up with one symbol a period with about 8,800 cycles to
+spare.
+
+**Latency**, from a symbol's last tone to its first sample out. The worst
+case comes with symbols back to back. The admission rule holds the last tone
+until the other slot's symbol starts its final pass, so in the worst case the
+tone is taken at that moment. The list and the value macro stay busy until
+that final pass's 2,048 reads end, and then the new symbol starts:
+
+====================================================  ========
+step                                                  cycles
+====================================================  ========
+other symbol's final-pass reads                       2,048
+list build and prefetch lead                          616
+four passes and four gaps, 4 x (3,150 + 1,080)        16,920
+final pass to its first sample, 1,023 + pipeline      about 1,085 (estimate)
+total                                                 about 20,670
+====================================================  ========
+
+That is within the limit of 24,000 with about 3,300 cycles to spare, and the
+specification's budget of 22,000 leaves a margin over this estimate. Without
+the hold, a second symbol could wait for the whole of the first, which comes
+to about 41,900 cycles (the design review, row R8). Note that the
+testbench's ``symbol_cycles`` also starts at the last tone, so in a
+back-to-back run it includes the 2,048-cycle wait and reads about 22,700.
+
+Shared macros
+-------------
+
+The kernel-spectra and map macros are shared in fixed slots. A one-bit
+``shared_slot`` toggles in every ``clk`` cycle from reset, and lane L may
+issue a request only in cycles where it equals L (lane 0 even, lane 1 odd).
+No arbiter is needed and every read has a fixed latency, 3 cycles for the map
+and 4 for the kernel weight, which comes back already scaled by the step
+size. Half the cycles are enough: the list build reads one map word every
+other cycle, and the updater needs one kernel weight every eight cycles. The
+ring writes these macros only while every lane is idle, so it needs no slot.
+
+Clocks
+------
+
+``clk`` enters on the west edge at the midline, runs to the die centre and is
+distributed from there as one balanced tree. The macros' clock pins join the
+register tree after it is built, so they are balanced with the flops that
+launch their addresses and capture their data. The macros have a typical
+Liberty view only, so timing derates them by 10%.
+
+``ring_clk`` enters on the south edge beside the ring pins and has its own
+small tree over the ring node and the ring side of the crossings. Every
+crossing between the clocks is a two-flop synchronizer on a four-phase
+handshake, with held data behind it that is stable whenever it is sampled.
+
+Clock gates (the ``clock_gate`` wrapper around the ICG cell, test enable on
+``scan_en``) stop each transform stage, the peak search, the updater and the
+frame-buffer write path when idle. The flops that drive ``map_ready``,
+``cp_valid`` and ``ring_out_valid`` are never gated.
+
+Scan
+----
+
+Scan shift runs at 100 MHz, both clocks at 10 ns and in phase. The flops are
+stitched by placement into 12 chains within 5% of each other. The ring
+domain's flops form the tail of one chain, behind a lockup latch, so that the
+crossing from ``clk`` to ``ring_clk`` flops shifts safely. ASAP7's scan flops
+have no reset pin, which is why the RTL uses synchronous resets everywhere
+except in the reset synchronizers. With ``scan_mode`` high, those pass the
+reset pins straight through.
+
+Resets
+------
+
+Each domain has one ``reset_sync``: asynchronous assertion, release after two
+edges of its own clock. Every flop with a reset uses it synchronously.
+Pipelines, delay lines and the crossings' held data carry no reset. Each
+domain sees the other's reset through a ``sync_bit``, which is how the ring
+side knows to refuse table writes and resend the configuration after a core
+reset. Clock gates pass the clock while their domain is in reset, so every
+synchronous reset reaches its flops. The minimum reset length of 6
+``ring_clk`` cycles (48 ns) is derived in the interface description.
+
+First floorplan
+---------------
+
+The die area comes from 62% utilization of the macro and standard-cell area,
+with the outline 1.3 to 1, wide east to west. The macro sizes are from their
+LEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 18 18
+
+   * - macro
+     - size (um)
+     - count
+     - each (um2)
+     - total (um2)
+   * - 256x128
+     - 16.72 x 84
+     - 16
+     - 1,404.48
+     - 22,471.68
+   * - 256x64
+     - 16.72 x 42
+     - 11
+     - 702.24
+     - 7,724.64
+   * - 256x32
+     - 8.36 x 42
+     - 2
+     - 351.12
+     - 702.24
+   * - 128x64 single-port
+     - 16.72 x 21.6
+     - 1
+     - 361.152
+     - 361.152
+   * - 128x64 register file
+     - 8.36 x 33.6
+     - 2
+     - 280.896
+     - 561.792
+   * - 64x64 register file
+     - 8.36 x 28
+     - 4
+     - 234.08
+     - 936.32
+   * - all macros
+     -
+     - 36
+     -
+     - 32,757.824
+
+The standard-cell area is taken from the first synthesis. Until then we use
+85,000 cells at 0.14 um2 a cell, 11,900 um2 (an estimate). The die is then
+(32,758 + 11,900) / 0.62 = 72,029 um2, and at 1.3 to 1 the width is
+sqrt(72,029 x 1.3) = 306 um and the height 306 / 1.3 = 235.4 um, so the
+outline is about 306 x 236 um. The figure is redone with the synthesized
+area and fixed at RTL freeze.
+
+Lane 0 takes the north half and lane 1 the south half, mirrored about the
+midline, so both lanes time alike. Each lane's macros form one row, 84 um deep,
+along its outer edge, in pipeline order from west to east, so that each macro
+sits over the stage it serves. The rows leave a central band of
+236 - 2 x 84 = 68 um, in which the logic runs west to east with the
+``map_`` pins on the west edge and the ``cp_`` pins on the east edge.
+
+The eight frame-buffer macros of a lane stand in four face-to-face pairs (MY
+and R0), their pin edges across a shared channel. A pair has 2 x 267 = 534
+pins, and the channel must be at least 14 um wide: narrower rows get no tap
+cells, and at 14 um the channel is about two thirds full (estimate). The
+merge lies in the band directly below the pairs. The smaller macros are
+stacked two high to the row's 84 um: the five 256x64 and the 256x32 in three
+columns 16.72 um wide, the 128x64 and one 64x64 register file in one column
+8.36 um wide, and the other 64x64 in another. They need three more 14 um pin
+channels. The row is then 4 x (2 x 16.72 + 14) + 3 x 16.72 + 2 x 8.36 +
+3 x 14 = 298.6 um, about 299 of the 306. Macros lie flush with the core
+edge, and no row narrower than 14 um is left between them.
+
+The two updaters sit at mid-width against the midline, beside their lanes'
+phase-table macros. The kernel-spectra and map macros stand side by side on
+the midline between the updaters (about 33 x 42 um), with a placement reserve
+of about 600 um2 beside the kernel-spectra macro for the late change. Spare
+cells (flops, NAND, NOR, XOR and muxes) are spread near the updaters and the
+ring node. The ring node and the ring and scan pins are near the middle of
+the south edge.
+
+With the estimated cell area, the standard cells fill about 30% of the area
+left beside the macros (estimate), so the first placement can follow the data
+flow without fighting for room. This is a first arrangement for the first
+placement, and the floorplan script finds every macro by its instance name
+and places it from the data flow. The packing of the small-macro columns may
+follow the O-tree placement of rectangular and L-shaped blocks described in
+the reference on rectilinear block packing.
+
+Power grid
+----------
+
+M1 and M2 carry the standard-cell rails. M5 straps run north to south over the
+macro rows and join the macros' M4 supply pins, M6 straps run east to west,
+and M8 and M9 form the top mesh. The block is fed at the chip's flip-chip
+bumps, one 16 um VDD pad and one VSS pad in every 50 x 50 um of the block.
+
+The static IR-drop limit is 3% per rail, 18.9 mV at 0.63 V. The block is
+flat, so the whole 3% belongs to it, from the bumps to the cell pins. The
+macros draw the powers that the requirements assume (estimates):
+
+========================  =====  ========  ========
+macro                     count  each mW   total mW
+========================  =====  ========  ========
+256x128                   16     2.0       32.0
+256x64                    11     1.5       16.5
+smaller macros            9      0.8       7.2
+all macros                36               55.7
+========================  =====  ========  ========
+
+The standard cells' power comes from the power analysis with the activity of
+the testbench's sustained workload run. The frame-buffer rows draw 32 of the
+macros' 55.7 mW, so the strap pitch over them is the first to check.
+
+M7 reservation
+--------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. Every third M7 track
+across the whole die is kept free for the chip's modulator-to-DAC bus: it is
+a routing obstruction in the layout and a gap in the M7 obstruction of the
+block's LEF. The vias from M6 to M8 are placed between the reserved tracks.
+This takes a third of M7 from the macro channels, which is one more reason
+for the 14 um channel width and for registering macro pins next to the
+macros.
+
+ECO reserve and late change
+---------------------------
+
+After the frozen design signs off, the single step size is replaced by four
+per-iteration values from the ring. STEP and the three reserved addresses
+0x003 to 0x005 hold them, the configuration carries them to ``clk``, each
+symbol's snapshot keeps all four, and a select by iteration in front of the
+kernel-weight multiplier, beside the kernel-spectra macro, picks the one for
+the current iteration. The change is an RTL patch applied to a copy plus a
+script on the frozen routed database. Outline, pins and macro placement stay,
+and at most 3% of the other standard cells may move.
+
+The new logic is estimated at a few hundred cells: three 16-bit registers in
+the ring node, their wider crossing, the per-slot snapshot of four values
+and a 16-bit four-way select. The select and the multiplier's new input go
+into the 600 um2 reserve beside the kernel-spectra macro, and the ring-side
+registers use the spare cells near the ring node. Both figures are estimates
+until the ECO is synthesized.
