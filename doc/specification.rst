@@ -10,10 +10,10 @@ at 1.41 GHz (``clk``, 709 ps). Its configuration comes over a daisy-chained
 register ring on ``ring_clk`` (8 ns), asynchronous to ``clk``.
 
 The ports, the ring's packet format, the register map and the resets are given
-in the interface description (doc/interface.rst). This document gives the
+in the interface description. This document gives the
 function, the arithmetic that the reference model and the RTL share bit for
 bit, the lane's pipeline and its cycle budget. The floorplan and clocking are
-in the implementation plan (doc/plan.rst).
+in the implementation plan.
 
 Lanes
 -----
@@ -124,8 +124,10 @@ tone of each of the four profiles: profile ``p`` in bits ``[16p+11:16p]``. The
 tones of one profile are strictly ascending in ``k``; entries at and above the
 profile's count are not read.
 
-When a symbol's processing starts, the lane builds its list from the shared
-map: the first ``count`` entries of the symbol's profile, sorted into merge
+A symbol's processing starts when it is complete and the previous symbol's
+final pass has read its last frame-buffer word, because the list and the
+value macro serve that pass until then. The lane then builds the symbol's list
+from the shared map: the first ``count`` entries of the symbol's profile, sorted into merge
 order. Merge order sorts by ``t & 1023`` first and by the quarter ``t >> 10``
 second. Each list entry carries the tone ``t`` and its rank ``k`` in the map.
 At the same time the lane sets the symbol's 128 reserved-tone values to zero.
@@ -302,7 +304,7 @@ symbol: start of the build to the final pass's last sample             20,700   
 latency: last tone in to first sample out                              22,000     24,000
 =====================================================================  =========  ======
 
-The symbol period with the shortest cyclic prefix is 29,530 cycles.
+The symbol period with the shortest cyclic prefix (20.94 us) is 29,534 cycles.
 
 The testbench measures the figures as follows. The symbol time runs from the
 cycle in which a symbol's last tone is accepted to its last ``cp_`` sample,
