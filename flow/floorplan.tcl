@@ -40,6 +40,15 @@ set margin 1.080
 
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2))}]
+
+# The memories' M4 pins lie 0.012 um above a multiple of 0.048 um in their masters, as the die's
+# M4 tracks do. Lane 0's memories hang from the core's top edge, so that edge goes onto a
+# multiple of 0.048 um, which costs at most eight rows. The margin puts the bottom edge where
+# lane 1's mirrored memories land on the tracks too.
+set m4_pitch 0.048
+while {abs(fmod(($margin + $rows * $row_height) / $m4_pitch + 0.5, 1.0) - 0.5) > 1e-6} {
+    incr rows 2
+}
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_height * $aspect / $site_width))}]
 set core_width [expr {$sites * $site_width}]

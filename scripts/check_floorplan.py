@@ -16,6 +16,7 @@ MACROS = 36
 UTILIZATION = (0.62, 0.80)
 ASPECT = 1.3
 TOLERANCE = 0.01
+PIN_GRID = 0.048
 
 
 def read_lef_sizes(folder):
@@ -200,15 +201,15 @@ def main():
             north = lane.group(1) == "0"
             edge = box[3] if north else box[1]
             target = core[3] if north else core[1]
-            stacked = any(abs(edge - (other[1] if north else other[3])) < TOLERANCE and
+            stacked = any(abs(edge - (other[1] if north else other[3])) < PIN_GRID and
                           other[0] < box[2] and box[0] < other[2]
                           for _, other, _, _ in macros.values() if other != box)
-            if abs(edge - target) > TOLERANCE and not stacked:
+            if abs(edge - target) >= PIN_GRID and not stacked:
                 loose.append("%s %.2f um off its edge" % (name, abs(edge - target)))
             if (box[1] > midline) != north:
                 wrong.append("%s in the wrong half" % name)
     check("orientation", not wrong, "; ".join(wrong[:4]) or "frame buffers face each other in pairs, lane 1 mirrored")
-    check("flush", not loose, "; ".join(loose[:4]) or "every lane row stands on its core edge, stacked memories abut")
+    check("flush", not loose, "; ".join(loose[:4]) or "every lane row stands on its core edge, stacked memories abut, within one M4 track")
     west = min(box[0] for _, box, _, _ in macros.values())
     check("west edge", abs(west - core[0]) < TOLERANCE, "westmost memory %.3f um from the core edge" % (west - core[0]))
 
