@@ -1,28 +1,23 @@
 # augite-CFR build: synthesis, floorplan and placement, with the early sign-off checks
 
-DESIGN_NAME := augite_cfr
-LANES ?= 2
+include flow/config.mk
+
 THREADS ?= 8
 BUILD ?= build
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff
 OPENROAD ?= openroad
 PYTHON ?= python3
-
-MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FILE := constraints/func.sdc
-PLACE_DENSITY ?= 0.70
 
 # stage folders
 # Each stage writes into a folder named by a hash of its inputs' contents, its settings and the
 # stage before it. A checkout with new dates but the same contents reuses a stage, and any
 # change of content reruns that stage and those after it.
 hash = $(shell (echo $(2); cat $(1)) | sha1sum | cut -c1-16)
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/config.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/pins.tcl flow/pdn.tcl flow/m7_reserve.tcl
-PLACE_INPUTS := $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/image.tcl
+PLACE_INPUTS := flow/config.mk $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/image.tcl
 SYNTH_KEY := $(call hash,$(SYNTH_INPUTS),$(LANES) $(MACROS))
 FLOORPLAN_KEY := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY := $(call hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY) $(PLACE_DENSITY))
@@ -36,7 +31,7 @@ FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB := $(PLACE_DIR)/place.odb
 PLACED_DEF := $(PLACE_DIR)/$(DESIGN_NAME).def
 
-export DESIGN_NAME LANES THREADS PLATFORM_DIR SIGNOFF_SDC_DIR MACROS RTL_FILES SDC_FILE PLACE_DENSITY
+export THREADS SIGNOFF_SDC_DIR RTL_FILES
 
 include tools/tools.mk
 

@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.62
-set aspect 1.3
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
 set row_height 0.270
 set site_width 0.054
 set margin 1.080

@@ -12,8 +12,8 @@ set site_width 0.054
 
 # Rows stop this far from every memory. A pin channel is wide enough for a 14 um row piece
 # between two halos, since narrower pieces get no tap.
-set macro_halo 1.08
-set channel 16.6
+set macro_halo $::env(MACRO_HALO)
+set channel $::env(PIN_CHANNEL)
 
 # memories by instance name and master
 set expected {

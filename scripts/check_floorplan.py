@@ -13,8 +13,7 @@ LANE_WIDTHS = {
     "cp_data_q": 32, "cp_index": 24,
 }
 MACROS = 36
-UTILIZATION = (0.62, 0.80)
-ASPECT = 1.3
+UTILIZATION_MAX = 0.80
 TOLERANCE = 0.01
 PIN_GRID = 0.048
 
@@ -123,10 +122,10 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def setting(path, name):
-    with open(path) as script:
-        match = re.search(r"^set %s ([\d.]+)" % name, script.read(), re.M)
-    return float(match.group(1))
+def setting(name):
+    with open("flow/config.mk") as config:
+        match = re.search(r"^export %s \??= (\S+)" % name, config.read(), re.M)
+    return match.group(1) if match else None
 
 
 def main():
@@ -135,7 +134,7 @@ def main():
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     sizes = read_lef_sizes(os.path.join(platform, "lef"))
     design = read_def(sys.argv[1])
-    halo = setting("flow/macros.tcl", "macro_halo")
+    halo = float(setting("MACRO_HALO"))
     failures = []
 
     def check(label, passed, detail):
@@ -157,7 +156,8 @@ def main():
     core_height = core[3] - core[1]
 
     # outline and utilization
-    check("outline", abs(core_width / core_height - ASPECT) < TOLERANCE,
+    aspect = float(setting("CORE_ASPECT_RATIO"))
+    check("outline", abs(core_width / core_height - aspect) < TOLERANCE,
           "core %.2f x %.2f um, %.3f to 1" % (core_width, core_height, core_width / core_height))
     macros = {}
     cells = []
@@ -176,9 +176,10 @@ def main():
             cell_area += width * height
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _, _ in macros.values())
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+    start = float(setting("CORE_UTILIZATION")) / 100
+    check("utilization", start <= utilization <= UTILIZATION_MAX,
           "%.1f%% of the core (cells and taps %.0f um2, memories %.0f um2), started at %.0f%%"
-          % (100 * utilization, cell_area, macro_area, 100 * UTILIZATION[0]))
+          % (100 * utilization, cell_area, macro_area, 100 * start))
     unplaced = [name for name, (master, place) in design["components"].items() if place is None]
     check("placed", not unplaced, "%d cells unplaced" % len(unplaced))
 
@@ -265,9 +266,7 @@ def main():
     check("pins", not misplaced, "; ".join(misplaced[:4]) or "%d pins on their edges and halves" % len(design["pins"]))
 
     # routing layers
-    with open("flow/place.tcl") as script:
-        setting_match = re.search(r"set_routing_layers -signal (\S+)", script.read())
-    signal_layers = setting_match.group(1) if setting_match else "unset"
+    signal_layers = "%s-%s" % (setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER"))
     high = set()
     for name, (_, wires) in design["nets"].items():
         high |= wires & {"M8", "M9", "Pad"}

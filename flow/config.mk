@@ -1,0 +1,22 @@
+# Flow settings by stage
+
+export DESIGN_NAME = augite_cfr
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
+
+# synthesis
+export LANES ?= 2
+export SDC_FILE = constraints/func.sdc
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 1.3
+export MACRO_HALO = 1.08
+export PIN_CHANNEL = 16.6
+
+# placement
+export PLACE_DENSITY ?= 0.70
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
