@@ -29,6 +29,7 @@
     task automatic ring_checks();
         int unused [] = '{'h003, 'h005, 'h007, 'h00c, 'h00f, 'h012, 'h013, 'h01f, 'h023, 'h02f,
                           'h033, 'h040, 'h100, 'h800, 'hfff};
+        int clamp_counts [] = '{0, 1, 127, 128, 129, 200, 255, 64};
         u_ring.send_packet('{u_ring.header(1'b0, 0, ITERATIONS, 3), 32'h1234_5678});
         u_ring.send_packet('{u_ring.header(1'b1, 0, ITERATIONS, 0, 1'b1), 32'h0000_0001});
         u_ring.send_packet('{u_ring.header(1'b1, 3, 5, 1), 32'hdead_beef, 32'h0bad_cafe});
@@ -43,6 +44,19 @@
         u_ring.write_register(STATUS, 32'h0000_00ff);
         foreach (unused[number])
             u_ring.expect_register(unused[number], 32'h0, "at an unused address");
+
+        // clamps at their edges
+        for (int value = 0; value < 8; value++) begin
+            write_config(ITERATIONS, value);
+            u_ring.expect_register(ITERATIONS, mirror[ITERATIONS], "after a write of the iteration count");
+        end
+        foreach (clamp_counts[number]) begin
+            write_config(PROFILE + number % 4, {8'd0, 8'(clamp_counts[number]), 16'(number * 977)});
+            u_ring.expect_register(PROFILE + number % 4, mirror[PROFILE + number % 4], "after a write of a reserved count");
+        end
+        write_config(ITERATIONS, 4);
+        for (int profile = 0; profile < 4; profile++)
+            write_config(PROFILE + profile, 32'h2000);
         check_mirror("after writes to read-only and unused addresses");
         u_ring.expect_register(TABLE_DROPS, 32'h0, "after a table write for another node");
         u_ring.expect_register(DONE, 32'h0, "after a write to a counter");
