@@ -357,13 +357,11 @@
         post_symbol(1, 1);
         check_counters("after the ring resets");
 
-        // both resets together, lane 0 in its final pass
+        // both resets together, lane 0 in its first pass and lane 1 in mid-symbol
         post_symbol(0, 2);
         post_delay(1, 2500);
         post_symbol(1, 2);
-        wait_lanes();
-        while (!u_sink0.active)
-            @(posedge clk);
+        wait_tones(1, u_source1.accepted_tones + 2000);
         assert_resets(1'b1, 1'b1);
         #20.0;
         post_symbol(0, 0);
