@@ -6,7 +6,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
 
 # synthesis
-export LANES ?= 2
+export LANES ?= 1
 export SDC_FILE = constraints/func.sdc
 
 # floorplan

@@ -16,8 +16,7 @@ link_design $::env(DESIGN_NAME)
 
 # die size
 # The core holds the synthesized cells and the memories at the starting utilization, 1.3 times
-# as wide as it is high. The height is a whole and even number of rows, so that the two lanes'
-# halves meet on a row boundary at the midline.
+# as wide as it is high, in whole rows and sites.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -42,9 +41,9 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2))}]
 
 # The memories' M4 pins lie 0.012 um above a multiple of 0.048 um in their masters, as the die's
-# M4 tracks do. Lane 0's memories hang from the core's top edge, so that edge goes onto a
+# M4 tracks do. The north row hangs from the core's top edge, so that edge goes onto a
 # multiple of 0.048 um, which costs at most eight rows. The margin puts the bottom edge where
-# lane 1's mirrored memories land on the tracks too.
+# the south row's mirrored memories land on the tracks too.
 set m4_pitch 0.048
 while {abs(fmod(($margin + $rows * $row_height) / $m4_pitch + 0.5, 1.0) - 0.5) > 1e-6} {
     incr rows 2

@@ -1,4 +1,4 @@
-# Memory placement: one row for each lane along its outer edge, shared memories at the midline
+# Memory placement: frame buffer along the north edge, transform and updater along the south edge
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -7,7 +7,6 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set midline [expr {($core_bottom + $core_top) / 2}]
 set site_width 0.054
 
 # Rows stop this far from every memory. A pin channel is wide enough for a 14 um row piece
@@ -16,6 +15,7 @@ set macro_halo $::env(MACRO_HALO)
 set channel $::env(PIN_CHANNEL)
 
 # memories by instance name and master
+# The floorplan holds one lane. Any other memory, a second lane's too, stops the script.
 set expected {
     frame0 fakeram_256x128 frame1 fakeram_256x128 frame2 fakeram_256x128 frame3 fakeram_256x128
     frame4 fakeram_256x128 frame5 fakeram_256x128 frame6 fakeram_256x128 frame7 fakeram_256x128
@@ -23,17 +23,17 @@ set expected {
     delay512_a fakeram_256x64 delay512_b fakeram_256x64 delay256_a fakeram_256x64
     delay256_b fakeregfile_128x64 delay128_a fakeregfile_64x64 delay128_b fakeregfile_64x64
     twiddles fakeram_256x64 phase fakeram_256x64
+    kernel fakeram_256x64 map fakeram7_128x64
 }
 set macros {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isBlock]} continue
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^gen_lane\[(\d)\]\.u_lane\.(.*)\.u_macro$} $name -> lane path]} {
+    if {[regexp {^gen_lane\[0\]\.u_lane\.(.*)\.u_macro$} $name -> path]} {
         regsub {^gen_frame\[(\d)\]\.u_frame$} $path {frame\1} key
         regsub {^u_(transform|updater)\.} $key {} key
         regsub {^u_} $key {} key
-        set key "$lane.$key"
     } elseif {$name eq "u_kernel_unit.u_kernel.u_macro"} {
         set key kernel
     } elseif {$name eq "u_map_unit.u_map.u_macro"} {
@@ -43,39 +43,47 @@ foreach inst [$block getInsts] {
     }
     dict set macros $key $inst
 }
-foreach lane {0 1} {
-    foreach {key master} $expected {
-        if {![dict exists $macros $lane.$key]} {
-            error "macros: lane $lane has no $key memory"
-        }
-        set found [[[dict get $macros $lane.$key] getMaster] getName]
-        if {$found ne $master} {
-            error "macros: lane $lane $key is a $found, not a $master"
-        }
+foreach {key master} $expected {
+    if {![dict exists $macros $key]} {
+        error "macros: there is no $key memory"
     }
-}
-foreach {key master} {kernel fakeram_256x64 map fakeram7_128x64} {
-    if {![dict exists $macros $key] || [[[dict get $macros $key] getMaster] getName] ne $master} {
-        error "macros: the shared $key memory is missing or not a $master"
+    set found [[[dict get $macros $key] getMaster] getName]
+    if {$found ne $master} {
+        error "macros: $key is a $found, not a $master"
     }
 }
 puts "macros: found [dict size $macros] memories"
 
-# lane rows
-# Columns run west to east in pipeline order. A column faces east (MY) or west (R0) and holds
-# its memories from the outer edge inwards. Narrow ones stand against the column's back, so
-# that the space beside them widens the pin channel instead of leaving a sliver without taps.
-# Every east-facing column is followed by a pin channel and a west-facing column, so the frame
-# buffers form four face-to-face pairs, one for each quarter with its two slots. Back-to-back
-# columns abut. Lane 1 is lane 0 mirrored about the midline (MX and R180).
-set columns {
+# arrangement
+# The frame buffer is read into the merge and written by the packer, both of which sit near
+# the west pins, so its eight macros take the north edge from the west corner, with the merge
+# in the band below them. The value macro closes that row, where the merge's east end and the
+# updater meet. The transform runs west to east along the south edge, its twiddles and delay
+# lines in stage order from the west corner. The updater's phase table, the kernel spectra
+# and the map stand at the east end of the south edge, below the updater, and the ring node
+# and its pins take the gap in between near the centre. The band of logic between the rows
+# then carries the data from west to east, as the pins do.
+#
+# Columns run west to east. A column faces east or west and holds its memories from the core
+# edge inwards. Narrow ones stand against the column's back, so that the space beside them
+# widens the pin channel instead of leaving a sliver without taps. Every east-facing column
+# followed by a west-facing one has a pin channel between them, so the frame buffers form four
+# face-to-face pairs, one for each quarter with its two slots. Back-to-back columns abut. The
+# south row is the north row's orientation mirrored about the east-west axis (R180 and MX).
+set north_row {
     east {frame0}               west {frame4}
     east {frame1}               west {frame5}
     east {frame2}               west {frame6}
     east {frame3}               west {frame7}
-    east {values delay512_a}    west {delay512_b delay256_a}
-    east {twiddles phase}       west {delay256_b delay128_a}
-    east {delay128_b}
+    east {values}
+}
+set transform_row {
+    east {twiddles}             west {delay512_a}
+    east {delay512_b}           west {delay256_a}
+    east {delay256_b}           west {delay128_a delay128_b}
+}
+set updater_row {
+    east {phase map}            west {kernel}
 }
 
 proc snap_up {value origin step} {
@@ -121,8 +129,38 @@ proc on_track {inst bottom orient inwards} {
     return [expr {$inwards eq "down" ? $bottom - $miss : $bottom + $m4_pitch - $miss}]
 }
 
-foreach lane {0 1} {
-    set x $core_left
+proc macro_width {inst} {
+    global dbu
+    return [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+}
+
+proc macro_height {inst} {
+    global dbu
+    return [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+}
+
+# Width of a row of columns from its first column's west side, pin channels included.
+proc row_width {columns} {
+    global macros channel site_width
+    set x 0.0
+    set previous west
+    foreach {facing names} $columns {
+        if {$previous eq "east" && $facing eq "west"} {
+            set x [snap_up [expr {$x + $channel}] 0.0 $site_width]
+        }
+        set column_width 0.0
+        foreach name $names {
+            set column_width [expr {max($column_width, [macro_width [dict get $macros $name]])}]
+        }
+        set x [snap_up [expr {$x + $column_width}] 0.0 $site_width]
+        set previous $facing
+    }
+    return $x
+}
+
+# Places a row of columns from x on the north or south core edge and returns its east end.
+proc place_row {columns x side} {
+    global macros channel site_width core_left core_top core_bottom
     set previous west
     foreach {facing names} $columns {
         if {$previous eq "east" && $facing eq "west"} {
@@ -130,16 +168,15 @@ foreach lane {0 1} {
         }
         set column_width 0.0
         foreach name $names {
-            set master [[dict get $macros $lane.$name] getMaster]
-            set column_width [expr {max($column_width, double([$master getWidth]) / $dbu)}]
+            set column_width [expr {max($column_width, [macro_width [dict get $macros $name]])}]
         }
-        set edge [expr {$lane == 0 ? $core_top : $core_bottom}]
+        set edge [expr {$side eq "north" ? $core_top : $core_bottom}]
         foreach name $names {
-            set inst [dict get $macros $lane.$name]
-            set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-            set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+            set inst [dict get $macros $name]
+            set width [macro_width $inst]
+            set height [macro_height $inst]
             set left [expr {$facing eq "east" ? $x : $x + $column_width - $width}]
-            if {$lane == 0} {
+            if {$side eq "north"} {
                 set orient [expr {$facing eq "east" ? "MY" : "R0"}]
                 set bottom [on_track $inst [expr {$edge - $height}] $orient down]
                 set edge $bottom
@@ -153,39 +190,42 @@ foreach lane {0 1} {
         set x [snap_up [expr {$x + $column_width}] $core_left $site_width]
         set previous $facing
     }
-    puts "macros: lane $lane row ends [format %.2f [expr {$x - $core_left}]] um from the west core edge"
+    return $x
 }
-
-# shared memories
-# The kernel spectra and the map sit at mid-width, centred on the midline between the two
-# updaters, both facing west. The map stands one pin channel west of the kernel spectra.
-set kernel [dict get $macros kernel]
-set map [dict get $macros map]
-set kernel_width [expr {double([[$kernel getMaster] getWidth]) / $dbu}]
-set kernel_height [expr {double([[$kernel getMaster] getHeight]) / $dbu}]
-set map_width [expr {double([[$map getMaster] getWidth]) / $dbu}]
-set map_height [expr {double([[$map getMaster] getHeight]) / $dbu}]
-set kernel_left [snap_up [expr {($core_left + $core_right - $kernel_width) / 2}] $core_left $site_width]
-set kernel_bottom [on_track $kernel [expr {$midline - $kernel_height / 2}] R0 down]
-set map_left [snap_up [expr {$kernel_left - $channel - $map_width}] $core_left $site_width]
-set map_bottom [on_track $map [expr {$midline - $map_height / 2}] R0 down]
-place_macro -macro_name [$kernel getName] -location [list $kernel_left $kernel_bottom] -orientation R0 -exact
-place_macro -macro_name [$map getName] -location [list $map_left $map_bottom] -orientation R0 -exact
 
 # reserve for the late change
 # The step select and its multiplier will join the kernel unit, so about 600 um2 east of the
 # kernel spectra is kept free. It is a hard placement blockage, because the placer and the
 # legalizer both filled a soft one. It starts two sites after the end caps of the rows beside
-# the kernel spectra, and the change removes it before it places its cells.
-set end_cap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
-set reserve_left [snap_up [expr {$kernel_left + $kernel_width + $macro_halo + double($end_cap) / $dbu \
-    + 2 * $site_width}] $core_left $site_width]
-set reserve_width [expr {600.0 / $kernel_height}]
+# the kernel spectra, and the change removes it before it places its cells. The updater's
+# memories end that far from the east core edge, so the reserve fills the rows east of them.
+set kernel [dict get $macros kernel]
+set end_cap [expr {double([[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]) / $dbu}]
+set reserve_width [expr {600.0 / [macro_height $kernel]}]
+set reserve_offset [expr {$macro_halo + $end_cap + 2 * $site_width}]
+set reserve_room [snap_up [expr {$reserve_offset + $reserve_width + 2 * $site_width}] 0.0 $site_width]
+
+set north_end [place_row $north_row $core_left north]
+set transform_end [place_row $transform_row $core_left south]
+set updater_left [expr {$core_right - $reserve_room - [row_width $updater_row]}]
+set updater_left [expr {$core_left + floor(($updater_left - $core_left) / $site_width + 1e-6) * $site_width}]
+place_row $updater_row $updater_left south
+puts "macros: north row ends [format %.2f [expr {$north_end - $core_left}]] um from the west core edge"
+puts "macros: south row holds the transform to [format %.2f [expr {$transform_end - $core_left}]] um\
+      and the updater from [format %.2f [expr {$updater_left - $core_left}]] um"
+
+# The ring pins use the gap between the transform's and the updater's memories.
+set ring_gap [list [expr {$transform_end + $macro_halo}] [expr {$updater_left - $macro_halo}]]
+
+set kernel_box [$kernel getBBox]
+set reserve_left [snap_up [expr {double([$kernel_box xMax]) / $dbu + $reserve_offset}] $core_left $site_width]
+set reserve_bottom [expr {double([$kernel_box yMin]) / $dbu}]
+set reserve_top [expr {double([$kernel_box yMax]) / $dbu}]
 odb::dbBlockage_create $block \
-    [expr {round($reserve_left * $dbu)}] [expr {round($kernel_bottom * $dbu)}] \
-    [expr {round(($reserve_left + $reserve_width) * $dbu)}] [expr {round(($kernel_bottom + $kernel_height) * $dbu)}]
-puts "macros: reserve of [format %.1f [expr {$reserve_width * $kernel_height}]] um2 at\
-      [format %.2f $reserve_left] [format %.2f $kernel_bottom]"
+    [expr {round($reserve_left * $dbu)}] [expr {round($reserve_bottom * $dbu)}] \
+    [expr {round(($reserve_left + $reserve_width) * $dbu)}] [expr {round($reserve_top * $dbu)}]
+puts "macros: reserve of [format %.1f [expr {$reserve_width * ($reserve_top - $reserve_bottom)}]] um2 at\
+      [format %.2f $reserve_left] [format %.2f $reserve_bottom]"
 
 foreach inst [dict values $macros] {
     $inst setPlacementStatus FIRM

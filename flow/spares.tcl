@@ -1,4 +1,4 @@
-# Spare cells for a metal change, beside each updater and the ring node
+# Spare cells for a metal change, beside the updater and the ring node
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,8 +8,7 @@ set dbu [$block getDefUnits]
 # legalized later. Gate inputs are tied low and the gates are kept from optimization. The flops
 # stay free, because a kept flop stops the clock tree builder; their clock is the group's own.
 set groups {
-    updater0 gen_lane[0].u_lane.u_updater. clk
-    updater1 gen_lane[1].u_lane.u_updater. clk
+    updater  gen_lane[0].u_lane.u_updater. clk
     ring     u_ring_node.                  ring_clk
 }
 set kit {
