@@ -7,12 +7,9 @@ import sys
 from collections import defaultdict
 
 ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MYR90", "FW": "MXR90"}
-LANE_WIDTHS = {
-    "map_valid": 1, "map_ready": 1, "map_data_i": 16, "map_data_q": 16, "map_index": 12,
-    "map_start": 1, "map_profile": 2, "cp_valid": 1, "cp_start": 1, "cp_data_i": 32,
-    "cp_data_q": 32, "cp_index": 24,
-}
-MACROS = 36
+LANE_MACROS = 17
+SHARED_MACROS = 2
+NORTH_ROW = re.compile(r"gen_lane\[\d\]\.u_lane\.(gen_frame\[\d\]\.u_frame|u_values)\.")
 UTILIZATION_MAX = 0.80
 TOLERANCE = 0.01
 PIN_GRID = 0.048
@@ -184,35 +181,43 @@ def main():
     check("placed", not unplaced, "%d cells unplaced" % len(unplaced))
 
     # memories
-    check("macros", len(macros) == MACROS, "%d memories, %d expected" % (len(macros), MACROS))
+    # The frame buffers and the values stand along the north edge, the others along the south
+    # edge, mirrored about the east-west axis.
+    lanes = int(os.environ.get("LANES") or setting("LANES"))
+    expected_macros = LANE_MACROS * lanes + SHARED_MACROS
+    check("macros", len(macros) == expected_macros,
+          "%d memories, %d expected for %d lane%s" % (len(macros), expected_macros, lanes, "s" if lanes > 1 else ""))
     midline = (core[1] + core[3]) / 2
     wrong = []
     loose = []
     for name, (master, box, orientation, status) in sorted(macros.items()):
         if status != "FIXED":
             loose.append(name)
+        north = bool(NORTH_ROW.match(name))
         frame = re.match(r"gen_lane\[(\d)\]\.u_lane\.gen_frame\[(\d)\]", name)
         if frame:
-            lane, index = int(frame.group(1)), int(frame.group(2))
-            expected = [["MY", "R0"], ["R180", "MX"]][lane][index // 4]
+            expected = ["MY", "R0"][int(frame.group(2)) // 4]
             if orientation != expected:
                 wrong.append("%s %s, not %s" % (name, orientation, expected))
-        lane = re.match(r"gen_lane\[(\d)\]", name)
-        if lane:
-            north = lane.group(1) == "0"
-            edge = box[3] if north else box[1]
-            target = core[3] if north else core[1]
-            stacked = any(abs(edge - (other[1] if north else other[3])) < PIN_GRID and
-                          other[0] < box[2] and box[0] < other[2]
-                          for _, other, _, _ in macros.values() if other != box)
-            if abs(edge - target) >= PIN_GRID and not stacked:
-                loose.append("%s %.2f um off its edge" % (name, abs(edge - target)))
-            if (box[1] > midline) != north:
-                wrong.append("%s in the wrong half" % name)
-    check("orientation", not wrong, "; ".join(wrong[:4]) or "frame buffers face each other in pairs, lane 1 mirrored")
-    check("flush", not loose, "; ".join(loose[:4]) or "every lane row stands on its core edge, stacked memories abut, within one M4 track")
+        elif orientation not in (("MY", "R0") if north else ("R180", "MX")):
+            wrong.append("%s %s in the %s row" % (name, orientation, "north" if north else "south"))
+        edge = box[3] if north else box[1]
+        target = core[3] if north else core[1]
+        stacked = any(abs(edge - (other[1] if north else other[3])) < PIN_GRID and
+                      other[0] < box[2] and box[0] < other[2]
+                      for _, other, _, _ in macros.values() if other != box)
+        if abs(edge - target) >= PIN_GRID and not stacked:
+            loose.append("%s %.2f um off its edge" % (name, abs(edge - target)))
+        if (box[1] > midline) != north:
+            wrong.append("%s in the wrong half" % name)
+    check("orientation", not wrong, "; ".join(wrong[:4]) or
+          "frame buffers face each other in pairs, south row mirrored")
+    check("flush", not loose, "; ".join(loose[:4]) or
+          "every memory stands on its core edge, stacked memories abut, within one M4 track")
     west = min(box[0] for _, box, _, _ in macros.values())
     check("west edge", abs(west - core[0]) < TOLERANCE, "westmost memory %.3f um from the core edge" % (west - core[0]))
+    band_bottom = max([box[3] for _, box, _, _ in macros.values() if box[1] < midline] or [core[1]])
+    band_top = min([box[1] for _, box, _, _ in macros.values() if box[1] > midline] or [core[3]])
 
     # keep-outs
     intruders = []
@@ -255,15 +260,13 @@ def main():
         at = {"west": abs(x - die[0]) < 1, "east": abs(x - die[2]) < 1, "south": abs(y - die[1]) < 1}[edge]
         if not at:
             misplaced.append("%s off the %s edge" % (name, edge))
-        if base in LANE_WIDTHS:
-            lane = int(name.split("[")[1].rstrip("]")) // LANE_WIDTHS[base]
-            if (y > midline) != (lane == 0):
-                misplaced.append("%s in lane %d's wrong half" % (name, lane))
+        if base.startswith(("map_", "cp_")) and not band_bottom < y < band_top:
+            misplaced.append("%s outside the band between the memory rows" % name)
         if base == "clk" and abs(y - midline) > 2:
             misplaced.append("clk %.1f um from the midline" % (y - midline))
         if edge == "south" and abs(x - (die[0] + die[2]) / 2) > 40:
             misplaced.append("%s %.1f um from the centre" % (name, x - (die[0] + die[2]) / 2))
-    check("pins", not misplaced, "; ".join(misplaced[:4]) or "%d pins on their edges and halves" % len(design["pins"]))
+    check("pins", not misplaced, "; ".join(misplaced[:4]) or "%d pins on their edges, the lane's in the band" % len(design["pins"]))
 
     # routing layers
     signal_layers = "%s-%s" % (setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER"))
