@@ -26,10 +26,20 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source flow/spares.tcl
 
-# ports and legalization
+# ports and design rules
+# Fanout is bounded here rather than in the constraints. The core reset and the list's write
+# enables each reach a hundred registers or more, and get buffer trees from the repair.
 estimate_parasitics -placement
 buffer_ports
+set_max_fanout 24 [current_design]
 repair_design
+detailed_placement
+
+# setup repair
+# The repair aims 25 ps past zero, about the skew that the clock tree will add. At 50 ps the
+# SLVT share rose from 14% to 21%, leaving little room under the 25% cap for later repairs.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 25 -repair_tns 100
 detailed_placement
 check_placement -verbose
 
@@ -41,11 +51,45 @@ report_wns >> $reports/timing.txt
 report_worst_slack -max >> $reports/timing.txt
 report_worst_slack -min >> $reports/timing.txt
 foreach clock {clk ring_clk} {
-    report_checks -path_delay max -path_group $clock -group_path_count 5 -format end
-    report_checks -path_delay max -path_group $clock -group_path_count 10 -fields {slew cap fanout} \
+    report_checks -path_delay max -path_group $clock -group_path_count 20 -format end
+    report_checks -path_delay max -path_group $clock -group_path_count 20 -fields {slew cap fanout} \
         -digits 1 > $reports/worst_$clock.txt
 }
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -format end > $reports/groups.txt
+report_checks -path_delay min -group_path_count 10 -format end > $reports/hold.txt
+
+# cells and thresholds
+# Cells are counted as sign-off counts them, without taps, fill and decap.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cells 0
+set slvt 0
+set lvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr cells
+    if {[string match *_SL $name]} {
+        incr slvt
+    } elseif {[string match *_L $name]} {
+        incr lvt
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts "cells: $cells placed, SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]% ($slvt),\
+      LVT [format %.1f [expr {100.0 * $lvt / $cells}]]% ($lvt)"
+puts "utilization: [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]% of the core,\
+      cells and taps [format %.0f $cell_area] um2, memories [format %.0f $macro_area] um2"
 
 # named paths
 # The phase-table address register drives the macro directly, and its read data go straight
