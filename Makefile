@@ -44,12 +44,12 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
 bench:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 test: bench synth floorplan place early check-floorplan
