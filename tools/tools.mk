@@ -27,7 +27,7 @@ $(PLACE_DB): $(FLOORPLAN_DB) | $(PLACE_DIR)
 	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/image.log; rm -f $@; exit 1; }
 	cat $(PLACE_DIR)/timing.txt
-	grep -E "^(spares|phase_address|phase_read|frame_read):" $(PLACE_DIR)/place.log
+	grep -E "^(spares|cells|utilization|phase_address|phase_read|frame_read):" $(PLACE_DIR)/place.log
 
 $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR):
 	mkdir -p $@
