@@ -1,7 +1,7 @@
 // augite-CFR top: lanes, shared kernel and map units, register ring node and the
 // crossings between clk and ring_clk
 module augite_cfr #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic                clk,
     input  logic                rst_n,
