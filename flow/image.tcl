@@ -10,6 +10,7 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF_FILE)
 
-# The grid would hide the cells.
+# The grid would hide the cells, and single cells are under a pixel at this width, so the
+# picture shows the placement density over the memories.
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(IMAGE_FILE)
+    -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_FILE)
