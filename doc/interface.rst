@@ -201,11 +201,20 @@ k+1    1          1          0          4095       tone 4095 taken, symbol compl
 
 A tone that breaks the sequence ends the symbol in progress as malformed. The
 cases are a ``map_start`` tone in the middle of a symbol, an index out of
-sequence, a ``map_start`` tone whose index is not 0, and a tone after index
-4095 without ``map_start``. The lane frees the slot, counts one dropped symbol
-(``DROPPED_L``) and ignores tones until the next ``map_start`` with index 0,
-which may be the tone that caused the drop. Nothing of a dropped symbol
-reaches ``cp_``.
+sequence and a ``map_start`` tone whose index is not 0. The lane frees the
+slot, counts one dropped symbol (``DROPPED_L``) and ignores tones until the
+next ``map_start`` with index 0. That may be the tone that caused the drop,
+which then starts a new symbol if the lane may take one (enabled, tables
+valid, configuration current, a slot free); otherwise it is ignored too.
+Nothing of a dropped symbol reaches ``cp_``.
+
+While the lane waits for a symbol, after a complete one or after a reset, a
+tone that does not start one (``map_start`` low, or an index other than 0)
+counts one dropped symbol, because it marks a long or misaligned symbol. The
+tones after it are ignored without counting until a ``map_start`` with index
+0. A complete symbol is kept even when such a tone follows it. Inside a symbol
+``map_ready`` does not depend on the enable, tables-valid or the
+configuration. Only the hold of tone 4095 applies there.
 
 Sample output
 -------------
@@ -317,7 +326,7 @@ unchanged and ignored. A start beat in the middle of a packet begins a new
 packet and abandons the old one, which then has no effect. After a ring reset
 the node forwards beats again but acts on none until the next start beat.
 
-Table packets for this node must start at least 8 ``ring_clk`` cycles apart.
+Table packets for this node must start at least 10 ``ring_clk`` cycles apart.
 Each table word crosses to ``clk`` in its own four-phase transfer, and a
 second word that arrives while the first is still in transfer is dropped and
 counted. Register packets have no spacing rule.
@@ -400,8 +409,8 @@ reach the ring with the status, some ``ring_clk`` cycles late. ``DONE_L``
 counts a symbol when its last sample leaves ``cp_``. ``OVERRUNS_L`` counts a
 symbol at most once, for a reserved-tone value that the merge could not fetch
 in time (the specification, section Merge, gives the maps that cannot
-overrun). With ``LANES = 1`` the counters of lane 1 read 0 and its idle bit
-reads 1.
+overrun). With ``LANES = 1`` the counters of lane 1 and its idle bit read 0, and
+the writable bit looks only at lane 0.
 
 The STATUS fields are:
 
