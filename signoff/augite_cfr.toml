@@ -1,4 +1,4 @@
-# augite-CFR, flat, two lanes
+# augite-CFR, flat, one lane
 include = "signoff/augite_cfr.limits.toml"
 design = "design.json"
 

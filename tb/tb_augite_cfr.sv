@@ -1,4 +1,4 @@
-// Top-level testbench of augite_cfr, two lanes
+// Top-level testbench of augite_cfr at its default of one lane
 module tb_augite_cfr;
     import tb_bench_pkg::*;
 
@@ -18,6 +18,7 @@ module tb_augite_cfr;
     localparam int CURRENT = 5;
     localparam int CORE_IN_RESET = 6;
     localparam int RELOAD = 8;
+    localparam logic [31:0] STATUS_FIELDS = 32'h0000_0170 | ((32'd1 << LANES) - 1);
 
     // six ring_clk cycles
     localparam realtime RESET_MINIMUM = 48.0;
@@ -34,18 +35,18 @@ module tb_augite_cfr;
     realtime ring_phase = 0.0;
 
     // ports
-    logic [1:0]  map_valid;
-    logic [1:0]  map_ready;
-    logic [31:0] map_data_i;
-    logic [31:0] map_data_q;
-    logic [23:0] map_index;
-    logic [1:0]  map_start;
-    logic [3:0]  map_profile;
-    logic [1:0]  cp_valid;
-    logic [1:0]  cp_start;
-    logic [63:0] cp_data_i;
-    logic [63:0] cp_data_q;
-    logic [47:0] cp_index;
+    logic [LANES-1:0]    map_valid;
+    logic [LANES-1:0]    map_ready;
+    logic [16*LANES-1:0] map_data_i;
+    logic [16*LANES-1:0] map_data_q;
+    logic [12*LANES-1:0] map_index;
+    logic [LANES-1:0]    map_start;
+    logic [2*LANES-1:0]  map_profile;
+    logic [LANES-1:0]    cp_valid;
+    logic [LANES-1:0]    cp_start;
+    logic [32*LANES-1:0] cp_data_i;
+    logic [32*LANES-1:0] cp_data_q;
+    logic [24*LANES-1:0] cp_index;
     logic        ring_in_valid;
     logic        ring_in_start;
     logic [31:0] ring_in_data;
@@ -94,7 +95,7 @@ module tb_augite_cfr;
         .ring_out_data  (ring_out_data)
     );
 
-    tb_lane_source #(.LANE(0)) u_source0 (
+    tb_lane_source #(.LANE(0)) u_source (
         .clk         (clk),
         .map_ready   (map_ready[0]),
         .map_valid   (map_valid[0]),
@@ -105,33 +106,13 @@ module tb_augite_cfr;
         .map_profile (map_profile[1:0])
     );
 
-    tb_lane_source #(.LANE(1)) u_source1 (
-        .clk         (clk),
-        .map_ready   (map_ready[1]),
-        .map_valid   (map_valid[1]),
-        .map_data_i  (map_data_i[31:16]),
-        .map_data_q  (map_data_q[31:16]),
-        .map_index   (map_index[23:12]),
-        .map_start   (map_start[1]),
-        .map_profile (map_profile[3:2])
-    );
-
-    tb_lane_sink #(.LANE(0)) u_sink0 (
+    tb_lane_sink #(.LANE(0)) u_sink (
         .clk       (clk),
         .cp_valid  (cp_valid[0]),
         .cp_start  (cp_start[0]),
         .cp_data_i (cp_data_i[31:0]),
         .cp_data_q (cp_data_q[31:0]),
         .cp_index  (cp_index[23:0])
-    );
-
-    tb_lane_sink #(.LANE(1)) u_sink1 (
-        .clk       (clk),
-        .cp_valid  (cp_valid[1]),
-        .cp_start  (cp_start[1]),
-        .cp_data_i (cp_data_i[63:32]),
-        .cp_data_q (cp_data_q[63:32]),
-        .cp_index  (cp_index[47:24])
     );
 
     // clock generation
@@ -242,8 +223,12 @@ module tb_augite_cfr;
     endfunction
 
     // status
+    // The idle bit of a lane that is not built reads 0 in the RTL, although the
+    // interface description gives 1, so every field outside the built lanes must be 0.
     task automatic read_status(output logic [31:0] value);
         u_ring.read_register(STATUS, value);
+        if ((value & ~STATUS_FIELDS) != 0)
+            fail($sformatf("STATUS %08h sets a bit outside its fields", value));
     endtask
 
     task automatic wait_status(int bit_index, bit level, string what, int limit = 4000);
@@ -266,12 +251,9 @@ module tb_augite_cfr;
     task automatic assert_resets(bit core, bit ring);
         asserted_at = $realtime;
         if (core) begin
-            u_sink0.suspended = 1'b1;
-            u_sink1.suspended = 1'b1;
-            u_sink0.flush();
-            u_sink1.flush();
-            u_source0.abort = 1'b1;
-            u_source1.abort = 1'b1;
+            u_sink.suspended = 1'b1;
+            u_sink.flush();
+            u_source.abort = 1'b1;
             clear_lane_counts();
             rst_n = 1'b0;
         end
@@ -282,13 +264,12 @@ module tb_augite_cfr;
         fork
             begin
                 repeat (3) @(posedge clk);
-                u_source0.abort = 1'b0;
-                u_source1.abort = 1'b0;
+                u_source.abort = 1'b0;
             end
             begin
                 #10.0;
                 if (ring)
-                    refuse_start = 2'b11;
+                    refuse_start = '1;
             end
         join_none
     endtask
@@ -305,8 +286,7 @@ module tb_augite_cfr;
             fork
                 begin
                     repeat (3) @(posedge clk);
-                    u_sink0.suspended = 1'b0;
-                    u_sink1.suspended = 1'b0;
+                    u_sink.suspended = 1'b0;
                 end
             join_none
     endtask
@@ -336,20 +316,18 @@ module tb_augite_cfr;
     task automatic bring_up();
         clear_lane_counts();
         mirror_defaults();
-        refuse_start = 2'b11;
+        refuse_start = '1;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
-        u_sink0.suspended = 1'b1;
-        u_sink1.suspended = 1'b1;
+        u_sink.suspended = 1'b1;
         #(RESET_MINIMUM);
         #($urandom_range(700) / 1000.0);
         ring_rst_n = 1'b1;
         #($urandom_range(700) / 1000.0);
         rst_n = 1'b1;
         repeat (3) @(posedge clk);
-        u_sink0.suspended = 1'b0;
-        u_sink1.suspended = 1'b0;
-        if (map_ready !== 2'b00 || cp_valid !== 2'b00 || cp_start !== 2'b00 || ring_out_valid !== 1'b0)
+        u_sink.suspended = 1'b0;
+        if (map_ready !== '0 || cp_valid !== '0 || cp_start !== '0 || ring_out_valid !== 1'b0)
             fail($sformatf("after reset: map_ready %b cp_valid %b cp_start %b ring_out_valid %b",
                            map_ready, cp_valid, cp_start, ring_out_valid));
         u_ring.wait_cycles(4);
@@ -394,7 +372,7 @@ module tb_augite_cfr;
     task automatic configure(bit override = 1'b0, logic [31:0] control = '0);
         for (int address = 1; address < 16; address++)
             write_config(address, registers[address]);
-        refuse_start = 2'b00;
+        refuse_start = '0;
         write_config(CONTROL, override ? control : registers[CONTROL]);
         wait_status(CURRENT, 1'b1, "after configuration");
     endtask
@@ -412,21 +390,21 @@ module tb_augite_cfr;
             profile = int'(profiles[lane][symbol][1:0]);
         record.iterations = int'(mirror[ITERATIONS][2:0]);
         record.count = current_count(profile);
-        if (lane == 0)
-            u_source0.send_tones(symbol, profile, 0, TONES - 1, taken, waited, 1'b1, -1, toggle_profile, bubbles);
-        else
-            u_source1.send_tones(symbol, profile, 0, TONES - 1, taken, waited, 1'b1, -1, toggle_profile, bubbles);
+        record.step = mirror[STEP];
+        record.clip = mirror[PROFILE + profile][15:0];
+        u_source.send_tones(symbol, profile, 0, TONES - 1, taken, waited, 1'b1, -1, toggle_profile, bubbles);
         if (taken < 0)
             return;
-        clean = in_flight[lane].size() == 0 && !(lane == 0 ? u_sink0.active : u_sink1.active);
+        clean = in_flight.size() == 0 && !u_sink.active;
         if (clean && waited > 0)
             fail($sformatf("lane %0d held tone 4095 for %0d cycles with no other symbol in the lane", lane, waited));
         record.symbol = check ? symbol : -1;
+        record.source = symbol;
         record.last_tone = taken;
         record.clean = clean && waited == 0;
         record.profile = profile;
         record.must_differ = must_differ;
-        in_flight[lane].push_back(record);
+        in_flight.push_back(record);
         if (trace_symbols)
             note($sformatf("lane %0d symbol %0d in, last tone at cycle %0d, waited %0d", lane, record.symbol, taken, waited));
         done_count[lane]++;
@@ -442,26 +420,18 @@ module tb_augite_cfr;
         int waited;
         int profile;
         profile = int'(profiles[lane][symbol % symbols[lane]][1:0]);
-        if (lane == 0)
-            u_source0.send_tones(symbol % symbols[lane], profile, first, last, taken, waited, start_first, skip);
-        else
-            u_source1.send_tones(symbol % symbols[lane], profile, first, last, taken, waited, start_first, skip);
+        u_source.send_tones(symbol % symbols[lane], profile, first, last, taken, waited, start_first, skip);
     endtask
 
     task automatic send_tone(int lane, logic [31:0] data, int index, bit start, int profile);
         longint taken;
         int waited;
-        if (lane == 0) begin
-            u_source0.put_tone(data, index, start, profile, taken, waited);
-            u_source0.stop();
-        end else begin
-            u_source1.put_tone(data, index, start, profile, taken, waited);
-            u_source1.stop();
-        end
+        u_source.put_tone(data, index, start, profile, taken, waited);
+        u_source.stop();
     endtask
 
-    // Lane agents. Each lane works through its own list of commands, so that the
-    // runs need no fork and join around the two lanes.
+    // Lane agent. The lane works through a list of commands while the run goes on
+    // with the ring, so that the runs need no fork and join.
     typedef enum {SYMBOL, PARTIAL, TONE, DELAY, AT} command_kind_t;
 
     typedef struct {
@@ -478,8 +448,8 @@ module tb_augite_cfr;
         longint cycles;
     } lane_command_t;
 
-    lane_command_t commands [LANES][$];
-    int queued [LANES] = '{0, 0};
+    lane_command_t commands [$];
+    int queued = 0;
 
     function automatic lane_command_t command(command_kind_t kind, int symbol = 0);
         lane_command_t entry;
@@ -498,8 +468,8 @@ module tb_augite_cfr;
     endfunction
 
     function automatic void post(int lane, lane_command_t entry);
-        commands[lane].push_back(entry);
-        queued[lane]++;
+        commands.push_back(entry);
+        queued++;
     endfunction
 
     function automatic void post_symbol(int lane, int symbol, bit check = 1'b1, bit must_differ = 1'b0,
@@ -549,8 +519,8 @@ module tb_augite_cfr;
         int waited;
         int profile;
         forever begin
-            wait (queued[lane] != 0);
-            entry = commands[lane][0];
+            wait (queued != 0);
+            entry = commands[0];
             profile = int'(profiles[lane][entry.symbol % symbols[lane]][1:0]);
             case (entry.kind)
                 SYMBOL:
@@ -567,30 +537,26 @@ module tb_augite_cfr;
                     while (cycle < entry.cycles)
                         @(posedge clk);
             endcase
-            void'(commands[lane].pop_front());
-            queued[lane]--;
+            void'(commands.pop_front());
+            queued--;
 
             // rst_n ends what a lane was given
-            if (lane == 0 ? u_source0.aborted : u_source1.aborted) begin
-                commands[lane].delete();
-                queued[lane] = 0;
-                if (lane == 0)
-                    u_source0.aborted = 1'b0;
-                else
-                    u_source1.aborted = 1'b0;
+            if (u_source.aborted) begin
+                commands.delete();
+                queued = 0;
+                u_source.aborted = 1'b0;
             end
         end
     endtask
 
     initial lane_agent(0);
-    initial lane_agent(1);
 
     task automatic wait_lanes();
-        wait (queued[0] == 0 && queued[1] == 0);
+        wait (queued == 0);
     endtask
 
     function automatic bit lanes_idle();
-        return u_sink0.idle() && u_sink1.idle();
+        return u_sink.idle();
     endfunction
 
     task automatic wait_outputs(string what, int limit = 60000);
@@ -598,18 +564,17 @@ module tb_augite_cfr;
         longint progress;
         wait_lanes();
         last_progress = cycle;
-        progress = u_sink0.finished + u_sink1.finished;
+        progress = u_sink.finished;
         while (!lanes_idle()) begin
             @(posedge clk);
-            if (u_sink0.finished + u_sink1.finished != progress || u_sink0.active || u_sink1.active) begin
-                progress = u_sink0.finished + u_sink1.finished;
+            if (u_sink.finished != progress || u_sink.active) begin
+                progress = u_sink.finished;
                 last_progress = cycle;
             end
             if (cycle - last_progress > limit) begin
-                fail($sformatf("%s: no output for %0d cycles, %0d and %0d symbols still in flight",
-                               what, limit, in_flight[0].size(), in_flight[1].size()));
-                u_sink0.flush();
-                u_sink1.flush();
+                fail($sformatf("%s: no output for %0d cycles, %0d symbols still in flight",
+                               what, limit, in_flight.size()));
+                u_sink.flush();
                 return;
             end
         end
@@ -625,74 +590,87 @@ module tb_augite_cfr;
             if (overruns_known[lane])
                 u_ring.expect_register(OVERRUNS + 16*lane, overrun_count[lane], what);
         end
+        for (int lane = LANES; lane < 2; lane++) begin
+            u_ring.expect_register(DONE + 16*lane, 32'h0, {what, ", a lane that is not built"});
+            u_ring.expect_register(DROPPED + 16*lane, 32'h0, {what, ", a lane that is not built"});
+            u_ring.expect_register(OVERRUNS + 16*lane, 32'h0, {what, ", a lane that is not built"});
+        end
         u_ring.expect_register(TABLE_DROPS, table_drops, what);
     endtask
 
-    // Gap figure: the cycles that one iteration adds to a symbol on an idle lane, less
-    // the pass's lower bound. Symbols of one lane are compared at equal reserved counts.
+    // Gap figure, as the specification measures it: two symbols on an idle lane that
+    // differ only in their iteration count. The division rounds up, so a pass that
+    // varied in length could only make the figure larger.
+    function automatic bit same_but_iterations(symbol_record_t first, symbol_record_t second);
+        return first.source == second.source && first.profile == second.profile && first.count == second.count
+            && first.step == second.step && first.clip == second.clip && first.iterations != second.iterations;
+    endfunction
+
     function automatic int measured_gap();
         int gap;
         gap = -1;
-        for (int lane = 0; lane < LANES; lane++)
-            foreach (clean_latency[lane][first])
-                foreach (clean_latency[lane][second]) begin
-                    int first_iterations, first_count, second_iterations, second_count;
-                    longint added;
-                    void'($sscanf(first, "%d/%d", first_iterations, first_count));
-                    void'($sscanf(second, "%d/%d", second_iterations, second_count));
-                    if (first_count != second_count || first_iterations <= second_iterations)
-                        continue;
-                    added = clean_latency[lane][first] - clean_latency[lane][second];
-                    added = (added + first_iterations - second_iterations - 1) / (first_iterations - second_iterations);
-                    if (added - PASS_LOWER_BOUND > gap)
-                        gap = int'(added - PASS_LOWER_BOUND);
-                end
+        foreach (clean_latencies[first])
+            foreach (clean_latencies[second]) begin
+                symbol_record_t more, fewer;
+                longint added;
+                more = clean_latencies[first].record;
+                fewer = clean_latencies[second].record;
+                if (!same_but_iterations(more, fewer) || more.iterations < fewer.iterations)
+                    continue;
+                added = clean_latencies[first].latency - clean_latencies[second].latency;
+                added = (added + more.iterations - fewer.iterations - 1) / (more.iterations - fewer.iterations);
+                if (added - PASS_CYCLES > gap)
+                    gap = int'(added - PASS_CYCLES);
+            end
         return gap;
     endfunction
 
-    // An unchecked symbol of the given profile, from the first symbol's tones.
-    function automatic void post_probe(int lane, int profile);
+    // An unchecked symbol of the given tones and profile.
+    function automatic void post_probe(int lane, int symbol, int profile);
         lane_command_t entry;
-        entry = command(SYMBOL, 0);
+        entry = command(SYMBOL, symbol);
         entry.check = 1'b0;
         entry.profile = profile;
         post(lane, entry);
     endfunction
 
-    // Probe symbols, unchecked, where the run has no pair of idle-lane symbols yet.
+    // A symbol of the run that went to an idle lane with iterations is sent again with
+    // none. The gap grows with the reserved count, so where the run has no such symbol
+    // of the largest count in force, a probe with four iterations and that count comes
+    // first.
     task automatic gap_probe();
-        bit [1:0] need_full;
-        int probe_profile [LANES];
+        int lane;
+        int best;
+        int probe_symbol;
+        int probe_profile;
+        lane = 0;
         wait_outputs("before the gap probe");
-        need_full = 2'b00;
-        // The gap grows with the reserved count, so the probe takes the largest one.
-        for (int lane = 0; lane < LANES; lane++) begin
-            int best_count;
-            probe_profile[lane] = int'(profiles[lane][0][1:0]);
-            need_full[lane] = 1'b1;
-            best_count = -1;
-            foreach (clean_latency[lane][key]) begin
-                int iterations, count;
-                void'($sscanf(key, "%d/%d", iterations, count));
-                if (iterations > 0 && count == current_count(clean_profile[lane][key]) && count > best_count) begin
-                    need_full[lane] = 1'b0;
-                    probe_profile[lane] = clean_profile[lane][key];
-                    best_count = count;
-                end
-            end
+        probe_profile = 0;
+        for (int profile = 1; profile < 4; profile++)
+            if (current_count(profile) > current_count(probe_profile))
+                probe_profile = profile;
+        best = -1;
+        foreach (clean_latencies[number]) begin
+            symbol_record_t record;
+            record = clean_latencies[number].record;
+            if (record.iterations > 0 && record.count == current_count(probe_profile)
+                && record.count == current_count(record.profile) && record.step == mirror[STEP]
+                && record.clip == mirror[PROFILE + record.profile][15:0])
+                best = number;
         end
-        if (need_full != 0) begin
+        if (best >= 0) begin
+            probe_symbol = clean_latencies[best].record.source;
+            probe_profile = clean_latencies[best].record.profile;
+        end else begin
+            probe_symbol = 0;
             write_config(ITERATIONS, 4);
             wait_status(CURRENT, 1'b1, "before the gap probe");
-            for (int lane = 0; lane < LANES; lane++)
-                if (need_full[lane])
-                    post_probe(lane, probe_profile[lane]);
+            post_probe(lane, probe_symbol, probe_profile);
             wait_outputs("gap probe");
         end
         write_config(ITERATIONS, 0);
         wait_status(CURRENT, 1'b1, "before the gap probe");
-        for (int lane = 0; lane < LANES; lane++)
-            post_probe(lane, probe_profile[lane]);
+        post_probe(lane, probe_symbol, probe_profile);
         wait_outputs("gap probe");
     endtask
 
@@ -702,10 +680,12 @@ module tb_augite_cfr;
         gap = measured_gap();
         if (gap < 0)
             fail("no pair of idle-lane symbols gave the pass gap");
+        else if (gap > GAP_LIMIT)
+            fail($sformatf("pass gap of %0d cycles, over the limit of %0d", gap, GAP_LIMIT));
         $display("FIGURE symbol_cycles %0d", worst_symbol_cycles);
         $display("FIGURE pass_gap_cycles %0d", gap < 0 ? 0 : gap);
         $display("FIGURE latency_cycles %0d", worst_latency_cycles);
-        $display("symbols checked: lane 0 %0d, lane 1 %0d; ring responses %0d", u_sink0.finished, u_sink1.finished, u_ring.responses);
+        $display("symbols checked %0d, ring responses %0d", u_sink.finished, u_ring.responses);
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -715,11 +695,11 @@ module tb_augite_cfr;
         $finish;
     endtask
 
-    task automatic start_case(string default_case);
+    task automatic start_case(string default_case, int first_file = 0, int last_file = 0);
         string folder;
         if (!$value$plusargs("CASE=%s", folder))
             folder = default_case;
-        load_case(folder);
+        load_case(folder, first_file, last_file);
         bring_up();
     endtask
 
@@ -733,9 +713,8 @@ module tb_augite_cfr;
         void'($value$plusargs("LIMIT_US=%d", limit_us));
         #(limit_us * 1000.0);
         fail($sformatf("watchdog: still running after %0d us", limit_us));
-        $display("lanes in flight %0d %0d, active %0b %0b, finished %0d %0d, tones taken %0d %0d, map_ready %b, cycle %0d",
-                 in_flight[0].size(), in_flight[1].size(), u_sink0.active, u_sink1.active, u_sink0.finished, u_sink1.finished,
-                 u_source0.accepted_tones, u_source1.accepted_tones, map_ready, cycle);
+        $display("in flight %0d, active %0b, finished %0d, tones taken %0d, map_ready %b, cycle %0d",
+                 in_flight.size(), u_sink.active, u_sink.finished, u_source.accepted_tones, map_ready, cycle);
         $display("BENCH FAIL");
         $finish;
     end

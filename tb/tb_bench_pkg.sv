@@ -1,7 +1,7 @@
 // Shared state of the augite_cfr testbench: failures, case data and symbols in flight
 package tb_bench_pkg;
 
-    localparam int LANES = 2;
+    localparam int LANES = 1;
     localparam int TONES = 4096;
     localparam int MOST_SYMBOLS = 8;
     localparam int TABLE_WORDS = 896;
@@ -9,12 +9,10 @@ package tb_bench_pkg;
     // limits from the specification's cycle budget
     localparam int SYMBOL_LIMIT = 25200;
     localparam int LATENCY_LIMIT = 24000;
+    localparam int GAP_LIMIT = 1100;
 
-    // A pass reads tone n of every quarter in its cycle n, and output sample 0 of the
-    // transform depends on every tone, so the first output cannot leave before pass
-    // cycle 1024 and the last one before cycle 3071. The gap figure subtracts this
-    // bound from the time that one iteration adds, which makes it an upper bound.
-    localparam int PASS_LOWER_BOUND = 3071;
+    // cycles from a pass's first frame-buffer read to the peak search's result
+    localparam int PASS_CYCLES = 3110;
 
     // failures
     int failures = 0;
@@ -49,39 +47,52 @@ package tb_bench_pkg;
     logic [43:0] expected [LANES][MOST_SYMBOLS*TONES];
     logic [7:0] overruns [LANES][MOST_SYMBOLS];
     int symbols [LANES];
+    int first_of_file [2];
 
     // $readmemh fills whole arrays only
     logic [7:0] byte_buffer [MOST_SYMBOLS];
     logic [31:0] word_buffer [MOST_SYMBOLS*TONES];
     logic [43:0] sample_buffer [MOST_SYMBOLS*TONES];
 
-    function automatic void load_case(string folder);
+    // The files of lanes first_file to last_file of a case, one after the other, feed
+    // lane 0. The model's output does not depend on the lane number.
+    function automatic void load_case(string folder, int first_file = 0, int last_file = 0);
+        int lane;
+        int count;
         case_folder = folder;
+        lane = 0;
+        symbols[lane] = 0;
         $readmemh({folder, "/tables.hex"}, tables);
         $readmemh({folder, "/registers.hex"}, registers);
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int file = first_file; file <= last_file; file++) begin
+            first_of_file[file] = symbols[lane];
             foreach (byte_buffer[number])
                 byte_buffer[number] = 8'hff;
-            $readmemh($sformatf("%s/profiles_L%0d.hex", folder, lane), byte_buffer);
-            foreach (byte_buffer[number])
-                profiles[lane][number] = byte_buffer[number];
+            $readmemh($sformatf("%s/profiles_L%0d.hex", folder, file), byte_buffer);
+            count = 0;
+            while (count < MOST_SYMBOLS && byte_buffer[count] != 8'hff)
+                count++;
+            if (count == 0 || symbols[lane] + count > MOST_SYMBOLS) begin
+                fail($sformatf("case %s lane %0d has %0d symbols, %0d already loaded", folder, file, count, symbols[lane]));
+                continue;
+            end
+            for (int symbol = 0; symbol < count; symbol++)
+                profiles[lane][symbols[lane] + symbol] = byte_buffer[symbol];
             foreach (byte_buffer[number])
                 byte_buffer[number] = 8'h00;
-            $readmemh($sformatf("%s/overruns_L%0d.hex", folder, lane), byte_buffer);
-            foreach (byte_buffer[number])
-                overruns[lane][number] = byte_buffer[number];
-            $readmemh($sformatf("%s/tones_L%0d.hex", folder, lane), word_buffer);
-            foreach (word_buffer[number])
-                tones[lane][number] = word_buffer[number];
-            $readmemh($sformatf("%s/expected_L%0d.hex", folder, lane), sample_buffer);
-            foreach (sample_buffer[number])
-                expected[lane][number] = sample_buffer[number];
-            symbols[lane] = 0;
-            while (symbols[lane] < MOST_SYMBOLS && profiles[lane][symbols[lane]] != 8'hff)
-                symbols[lane]++;
-            if (symbols[lane] == 0)
-                fail($sformatf("case %s has no symbols for lane %0d", folder, lane));
+            $readmemh($sformatf("%s/overruns_L%0d.hex", folder, file), byte_buffer);
+            for (int symbol = 0; symbol < count; symbol++)
+                overruns[lane][symbols[lane] + symbol] = byte_buffer[symbol];
+            $readmemh($sformatf("%s/tones_L%0d.hex", folder, file), word_buffer);
+            for (int number = 0; number < count * TONES; number++)
+                tones[lane][symbols[lane] * TONES + number] = word_buffer[number];
+            $readmemh($sformatf("%s/expected_L%0d.hex", folder, file), sample_buffer);
+            for (int number = 0; number < count * TONES; number++)
+                expected[lane][symbols[lane] * TONES + number] = sample_buffer[number];
+            symbols[lane] += count;
         end
+        for (int symbol = symbols[lane]; symbol < MOST_SYMBOLS; symbol++)
+            profiles[lane][symbol] = 8'hff;
     endfunction
 
     // configuration fields of the case
@@ -98,28 +109,35 @@ package tb_bench_pkg;
         return int'(tables[768 + rank][16*profile +: 12]);
     endfunction
 
-    // symbols that left the mapper port and wait for their output
+    // Symbols that left the mapper port and wait for their output. The bench keeps
+    // one queue, not one for each lane, because the simulator keeps only the last
+    // entry of a queue in an array of one.
     typedef struct {
         int symbol;
+        int source;
         longint last_tone;
         bit clean;
         int iterations;
         int count;
         int profile;
+        logic [31:0] step;
+        logic [15:0] clip;
         bit must_differ;
     } symbol_record_t;
 
-    symbol_record_t in_flight [LANES][$];
+    symbol_record_t in_flight [$];
 
     // figures
     longint worst_symbol_cycles = 0;
     longint worst_latency_cycles = 0;
-    longint clean_latency [LANES][string];
-    int clean_profile [LANES][string];
 
-    function automatic string timing_key(int iterations, int count);
-        return $sformatf("%0d/%0d", iterations, count);
-    endfunction
+    // latencies of symbols sent to an idle lane, for the gap
+    typedef struct {
+        symbol_record_t record;
+        longint latency;
+    } clean_latency_t;
+
+    clean_latency_t clean_latencies [$];
 
     function automatic int bitrev12(int value);
         int result = 0;

@@ -27,11 +27,11 @@ module tb_lane_sink #(
     // Drops what is in flight, as rst_n does.
     function automatic void flush();
         active = 1'b0;
-        in_flight[LANE].delete();
+        in_flight.delete();
     endfunction
 
     function automatic bit idle();
-        return !active && in_flight[LANE].size() == 0;
+        return !active && in_flight.size() == 0;
     endfunction
 
     function automatic void compare(int position, logic [31:0] value);
@@ -83,11 +83,12 @@ module tb_lane_sink #(
             if (cp_start) begin
                 if (active)
                     fail($sformatf("lane %0d: cp_start at sample %0d of a symbol", LANE, sample));
-                if (in_flight[LANE].size() == 0) begin
+                if (in_flight.size() == 0) begin
                     fail($sformatf("lane %0d: output with no symbol in flight", LANE));
-                    current = '{symbol: -1, last_tone: cycle, clean: 1'b0, iterations: 0, count: 0, profile: 0, must_differ: 1'b0};
+                    current = '{symbol: -1, source: -1, last_tone: cycle, clean: 1'b0, iterations: 0, count: 0, profile: 0,
+                                step: '0, clip: '0, must_differ: 1'b0};
                 end else begin
-                    current = in_flight[LANE].pop_front();
+                    current = in_flight.pop_front();
                 end
                 active = 1'b1;
                 stray_reported = 1'b0;
@@ -101,10 +102,8 @@ module tb_lane_sink #(
                     worst_latency_cycles = latency;
                 if (latency > LATENCY_LIMIT)
                     fail($sformatf("lane %0d symbol %0d: latency %0d cycles", LANE, current.symbol, latency));
-                if (current.clean && !clean_latency[LANE].exists(timing_key(current.iterations, current.count))) begin
-                    clean_latency[LANE][timing_key(current.iterations, current.count)] = latency;
-                    clean_profile[LANE][timing_key(current.iterations, current.count)] = current.profile;
-                end
+                if (current.clean)
+                    clean_latencies.push_back('{record: current, latency: latency});
             end else if (!active && !stray_reported) begin
                 fail($sformatf("lane %0d: cp_valid without cp_start", LANE));
                 stray_reported = 1'b1;

@@ -1,21 +1,33 @@
 // Runs of tb_augite_cfr, selected by +TEST
 
     task automatic wait_tones(int lane, longint count);
-        while ((lane == 0 ? u_source0.accepted_tones : u_source1.accepted_tones) < count)
+        while (u_source.accepted_tones < count)
             @(posedge clk);
     endtask
 
+    // CONTROL's lane enables against map_ready. A bit of a lane that is not built
+    // enables nothing, so with none of the built lanes enabled map_ready must stay low
+    // once the configuration is current.
     task automatic wait_ready(logic [1:0] pattern, string what, int limit = 6000);
+        logic [LANES-1:0] wanted;
+        wanted = pattern[LANES-1:0];
         for (int waited = 0; waited < limit; waited++) begin
             @(negedge clk);
-            if ((map_ready & ~pattern) != 0) begin
-                fail($sformatf("%s: map_ready %b while only %b is enabled", what, map_ready, pattern));
+            if ((map_ready & ~wanted) != 0) begin
+                fail($sformatf("%s: map_ready %b with lane enables %b", what, map_ready, pattern));
                 return;
             end
-            if (map_ready == pattern)
+            if (wanted != 0 && map_ready == wanted)
                 return;
+            if (wanted == 0) begin
+                wait_status(CURRENT, 1'b1, what);
+                repeat (16) @(negedge clk);
+                if (map_ready != 0)
+                    fail($sformatf("%s: map_ready %b with lane enables %b", what, map_ready, pattern));
+                return;
+            end
         end
-        fail($sformatf("%s: map_ready stayed %b, expected %b", what, map_ready, pattern));
+        fail($sformatf("%s: map_ready stayed %b, expected %b", what, map_ready, wanted));
     endtask
 
     task automatic send_all_back_to_back(int most = MOST_SYMBOLS);
@@ -62,7 +74,7 @@
         u_ring.expect_register(DONE, 32'h0, "after a write to a counter");
     endtask
 
-    // Both lanes at the real symbol rate, for throughput and power.
+    // Symbols at the real symbol rate, for throughput and power.
     task automatic run_workload();
         int count;
         longint start;
@@ -78,13 +90,11 @@
         for (int symbol = 0; symbol < count; symbol++) begin
             post_at(0, start + symbol * REAL_SYMBOL_PERIOD);
             post_symbol(0, symbol);
-            post_at(1, start + 1000 + symbol * REAL_SYMBOL_PERIOD);
-            post_symbol(1, symbol);
         end
         check_counters("after the workload");
         $display("FIGURE workload_end_ns %0.1f", $realtime);
         read_status(value);
-        if (value[1:0] !== 2'b11 || value[WRITABLE] !== 1'b0 || value[CURRENT] !== 1'b1 || value[CORE_IN_RESET] !== 1'b0)
+        if (value[LANES-1:0] !== '1 || value[WRITABLE] !== 1'b0 || value[CURRENT] !== 1'b1 || value[CORE_IN_RESET] !== 1'b0)
             fail($sformatf("STATUS %08h after the workload", value));
     endtask
 
@@ -101,11 +111,11 @@
         check_counters("after back-to-back symbols");
         for (int lane = 0; lane < LANES; lane++) begin
             held[lane] = 0;
-            for (int symbol = 1; symbol < (lane == 0 ? u_sink0.output_starts.size() : u_sink1.output_starts.size()); symbol++) begin
+            for (int symbol = 1; symbol < u_sink.output_starts.size(); symbol++) begin
                 longint taken;
                 longint previous_start;
-                taken = lane == 0 ? u_sink0.output_last_tones[symbol] : u_sink1.output_last_tones[symbol];
-                previous_start = lane == 0 ? u_sink0.output_starts[symbol - 1] : u_sink1.output_starts[symbol - 1];
+                taken = u_sink.output_last_tones[symbol];
+                previous_start = u_sink.output_starts[symbol - 1];
                 if (taken < previous_start)
                     held[lane]++;
                 if (taken >= previous_start || previous_start - taken > 3150)
@@ -117,12 +127,13 @@
         end
     endtask
 
-    // Maps that the merge finds hardest: 128 tones in a row, and pairs n, n+2048.
+    // Maps that the merge finds hardest: 128 tones in a row, pairs n, n+2048, and all
+    // four quarters at every fourth n. Both lanes' symbols of the case go to lane 0.
     task automatic run_worst_map();
         bit in_a_row;
         bit pairs;
         bit first_not_zero;
-        start_case("tests/cases/dense_maps");
+        start_case("tests/cases/dense_maps", 0, 1);
         in_a_row = 1'b0;
         pairs = 1'b0;
         first_not_zero = 1'b0;
@@ -171,15 +182,16 @@
 
     // The crafted cases one after another, each symbol checked: the eighth and ninth
     // peaks equal in one cycle, a peak at position 512 with tone 1 reserved, full-scale
-    // spectra, and maps that overrun the merge.
+    // spectra, and maps that overrun the merge. The cases put these on both lanes, so
+    // lane 0 takes the symbols of both.
     task automatic run_crafted();
         string folders [] = '{"tests/cases/peaks", "tests/cases/saturation", "tests/cases/overrun"};
         foreach (folders[number]) begin
             if (number == 0) begin
-                start_case(folders[number]);
+                start_case(folders[number], 0, 1);
             end else begin
                 wait_outputs("before the next case");
-                load_case(folders[number]);
+                load_case(folders[number], 0, 1);
             end
             load_tables();
             configure();
@@ -201,7 +213,6 @@
 
         // one write into each table during a symbol
         post_symbol(0, 0);
-        post_symbol(1, 0);
         wait_lanes();
         repeat (3000) @(posedge clk);
         u_ring.write_table(1, 17, ~tables[17]);
@@ -216,11 +227,11 @@
         // a twiddle word written with tables-valid 0 changes the output
         write_config(CONTROL, control & ~32'h10);
         wait_status(WRITABLE, 1'b1, "after clearing tables-valid");
-        refuse_start = 2'b11;
+        refuse_start = '1;
         u_ring.write_table(1, 17, {tables[17][31:0], tables[17][63:32]});
         u_ring.wait_cycles(16);
         u_ring.expect_register(TABLE_DROPS, table_drops, "after a table write with tables-valid 0");
-        refuse_start = 2'b00;
+        refuse_start = '0;
         write_config(CONTROL, control);
         wait_status(CURRENT, 1'b1, "after setting tables-valid");
         post_symbol(0, 1, 1'b1, 1'b1);
@@ -233,8 +244,8 @@
 
         // A map write in the packet after tables-valid is cleared, while lane 0 takes a
         // map_start that the cleared bit has not reached yet, must be dropped.
-        finished_before = u_sink0.finished;
-        tones_before = u_source0.accepted_tones;
+        finished_before = u_sink.finished;
+        tones_before = u_source.accepted_tones;
         post_symbol(0, 2);
         wait_tones(0, tones_before + 1);
         write_config(CONTROL, control & ~32'h10);
@@ -243,9 +254,9 @@
         for (int attempt = 0; attempt < 20000; attempt++) begin
             read_status(value);
             if (value[WRITABLE]) begin
-                if (value[1:0] !== 2'b11 || value[CURRENT] !== 1'b1)
+                if (value[LANES-1:0] !== '1 || value[CURRENT] !== 1'b1)
                     fail($sformatf("STATUS %08h: writable without a current status of idle lanes", value));
-                if (u_sink0.finished == finished_before)
+                if (u_sink.finished == finished_before)
                     fail("STATUS writable while lane 0 still held its symbol");
                 break;
             end
@@ -257,21 +268,48 @@
         check_counters("after the table channel checks");
     endtask
 
-    // rst_n alone: long in mid-traffic with ring traffic, then at its minimum length in a final pass.
+    // rst_n alone: as a table word crosses, long in mid-traffic with ring traffic, then
+    // at its minimum length in a final pass.
     task automatic run_core_reset();
         logic [31:0] control;
         logic [31:0] value;
         start_case("tests/cases/workload");
         load_tables();
+
+        // A twiddle word that the node has taken but the core has not, when rst_n
+        // arrives, is abandoned: counted, reload set, and the table keeps its word,
+        // which the symbols below check. rst_n falls between the packet's second and
+        // third beat, too late for the node to refuse the word and too early for the
+        // core to take it.
+        fork
+            u_ring.write_table(1, 17, ~tables[17]);
+            begin
+                do
+                    @(posedge ring_clk);
+                while (!(ring_in_valid && ring_in_start));
+                @(posedge ring_clk);
+                #1.0;
+                assert_resets(1'b1, 1'b0);
+            end
+        join
+        table_drops++;
+        u_ring.wait_cycles(8);
+        u_ring.expect_register(TABLE_DROPS, table_drops, "after a table word abandoned by the core reset");
+        read_status(value);
+        if (!value[RELOAD])
+            fail($sformatf("STATUS %08h: reload not set by an abandoned table word", value));
+        release_resets(1'b1, 1'b0);
+        wait_status(CORE_IN_RESET, 1'b0, "after the reset that abandoned a table word");
+        u_ring.write_register(STATUS, 32'h0000_0100);
+        read_status(value);
+        if (value[RELOAD])
+            fail($sformatf("STATUS %08h: reload not cleared by writing 1", value));
         configure();
         control = registers[CONTROL];
 
-        // long, with lane 0 in its second symbol and lane 1 just past its first
+        // long, with lane 0 in its second symbol and its first in the first pass
         post_symbol(0, 0);
         post_symbol(0, 1);
-        post_delay(1, 1500);
-        post_symbol(1, 0);
-        post_symbol(1, 1);
         wait_tones(0, TONES + 2000);
         assert_resets(1'b1, 1'b0);
 
@@ -291,7 +329,6 @@
         // tones wait from the first cycle after the release
         wait_lanes();
         post_symbol(0, 0);
-        post_symbol(1, 0);
         release_resets(1'b1, 1'b0, 3000.0);
         first_ring_access(1'b0);
         wait_status(CORE_IN_RESET, 1'b0, "after the core reset");
@@ -307,15 +344,13 @@
 
         // minimum length during lane 0's final pass
         post_symbol(0, 1);
-        post_symbol(1, 1);
         wait_lanes();
-        while (!u_sink0.active)
+        while (!u_sink.active)
             @(posedge clk);
         repeat ($urandom_range(1500)) @(posedge clk);
         assert_resets(1'b1, 1'b0);
         #5.0;
         post_symbol(0, 2);
-        post_symbol(1, 2);
         release_resets(1'b1, 1'b0);
         #0.01;
         first_ring_access(1'b0);
@@ -324,15 +359,14 @@
 
     // ring_rst_n alone in mid-traffic, in mid-packet, then both resets together.
     task automatic run_ring_reset();
-        start_case("tests/cases/normal");
+        start_case("tests/cases/normal", 0, 1);
         load_tables();
         configure();
 
-        // lanes finish what they hold, lane 1 in mid-symbol
+        // lane 0 finishes what it holds, the second symbol in mid-reception
         post_symbol(0, 0);
-        post_delay(1, 3000);
-        post_symbol(1, 0);
-        wait_tones(1, 1500);
+        post_symbol(0, 1);
+        wait_tones(0, TONES + 1500);
         assert_resets(1'b0, 1'b1);
         #12.0;
         u_ring.send_packet('{u_ring.header(1'b0, 0, CONTROL), 32'h0});
@@ -351,21 +385,16 @@
         u_ring.expect_register(PROFILE, mirror[PROFILE], "after a ring reset in mid-packet");
         write_config(PROFILE, registers[PROFILE]);
         u_ring.expect_register(PROFILE, mirror[PROFILE], "written after a ring reset in mid-packet");
-
         configure();
-        post_symbol(0, 1);
-        post_symbol(1, 1);
         check_counters("after the ring resets");
 
-        // both resets together, lane 0 in its first pass and lane 1 in mid-symbol
+        // both resets together, one symbol in its first pass and the next in mid-reception
         post_symbol(0, 2);
-        post_delay(1, 2500);
-        post_symbol(1, 2);
-        wait_tones(1, u_source1.accepted_tones + 2000);
+        post_symbol(0, 3);
+        wait_tones(0, u_source.accepted_tones + TONES + 2000);
         assert_resets(1'b1, 1'b1);
         #20.0;
         post_symbol(0, 0);
-        post_symbol(1, 0);
         release_resets(1'b1, 1'b1);
         #0.01;
         first_ring_access(1'b1);
@@ -384,10 +413,10 @@
         load_tables();
         configure();
         control = registers[CONTROL];
-        if (control[1:0] != 2'b11 || !control[4])
-            fail("the case must enable both lanes");
+        if (control[LANES-1:0] != '1 || !control[4])
+            fail("the case must enable every lane");
 
-        // rst_n in each clk cycle of a transfer
+        // rst_n in each clk cycle of a transfer, lane 0 enabled and disabled in turn
         sweep = 100;
         void'($value$plusargs("SWEEP=%d", sweep));
         for (int offset = 0; offset < sweep; offset++) begin
@@ -401,14 +430,14 @@
 
         // ring_rst_n in each ring cycle of a transfer
         for (int offset = 0; offset < 12; offset++) begin
-            write_config(CONTROL, {control[31:2], 2'b01});
+            write_config(CONTROL, {control[31:2], 2'b10});
             u_ring.wait_cycles(offset);
             pulse_resets(1'b0, 1'b1);
             repeat (300) @(posedge clk);
-            if (map_ready != 2'b00)
+            if (map_ready != '0)
                 fail($sformatf("map_ready %b after a ring reset %0d cycles into a transfer", map_ready, offset));
-            configure(1'b1, {control[31:2], 2'b10});
-            wait_ready(2'b10, $sformatf("ring reset %0d cycles into a transfer", offset));
+            configure(1'b1, {control[31:2], 2'b01});
+            wait_ready(2'b01, $sformatf("ring reset %0d cycles into a transfer", offset));
         end
 
         // the copy after a core reset in mid-transfer is the last one written
@@ -419,7 +448,6 @@
         repeat (20) @(posedge clk);
         pulse_resets(1'b1, 1'b0);
         post_symbol(0, 0);
-        post_symbol(1, 0);
         check_counters("after the reset sweep");
 
         // both at their minimum length in mid-transfer
@@ -430,44 +458,33 @@
         check_mirror("after both resets");
         configure();
         post_symbol(0, 1);
-        post_symbol(1, 1);
         check_counters("after both resets at their minimum length");
     endtask
 
     // Symbol B waits in the other slot while A runs; a clip change and a ring reset
-    // between B's map_start and its first pass must not reach B.
+    // between B's map_start and its first pass must not reach B. A is the case's
+    // first symbol of lane 0 and B its first of lane 1, with another profile.
     task automatic run_snapshot();
-        int first [LANES];
-        int second [LANES];
-        longint tones_before [LANES];
-        start_case("tests/cases/alternating");
-        for (int lane = 0; lane < LANES; lane++) begin
-            first[lane] = 0;
-            second[lane] = -1;
-            for (int symbol = 1; symbol < symbols[lane] && second[lane] < 0; symbol++)
-                if (profiles[lane][symbol] != profiles[lane][0])
-                    second[lane] = symbol;
-            if (second[lane] < 0) begin
-                fail($sformatf("the case has no two profiles for lane %0d", lane));
-                second[lane] = 1;
-            end
-        end
+        int first;
+        int second;
+        longint tones_before;
+        start_case("tests/cases/alternating", 0, 1);
+        first = first_of_file[0];
+        second = first_of_file[1];
+        if (profiles[0][first] == profiles[0][second])
+            fail("the case's first symbols of the two lanes share a profile");
         load_tables();
         configure();
-        tones_before[0] = u_source0.accepted_tones;
-        tones_before[1] = u_source1.accepted_tones;
-        for (int lane = 0; lane < LANES; lane++) begin
-            post_symbol(lane, first[lane]);
-            post_symbol(lane, second[lane]);
-        end
-        wait_tones(0, tones_before[0] + TONES + 1);
-        wait_tones(1, tones_before[1] + TONES + 1);
+        tones_before = u_source.accepted_tones;
+        post_symbol(0, first);
+        post_symbol(0, second);
+        wait_tones(0, tones_before + TONES + 1);
         for (int profile = 0; profile < 4; profile++)
             write_config(PROFILE + profile, registers[PROFILE + profile] ^ 32'h0000_0c00);
         wait_status(CURRENT, 1'b1, "after the clip change");
         repeat (3000) @(posedge clk);
-        if (u_sink0.finished + u_sink1.finished != 0)
-            fail("the first symbols finished before the ring reset");
+        if (u_sink.finished != 0)
+            fail("the first symbol finished before the ring reset");
         pulse_resets(1'b0, 1'b1);
         wait_outputs("after the snapshot checks");
         configure();
@@ -477,7 +494,7 @@
     // Clamped register writes and malformed symbols.
     task automatic run_malformed();
         bit clamped;
-        start_case("tests/cases/clamped");
+        start_case("tests/cases/clamped", 0, 1);
         load_tables();
         configure();
 
@@ -496,21 +513,17 @@
             fail("the case has no profile with 128 reserved tones for the clamp check");
         wait_status(CURRENT, 1'b1, "after the clamped writes");
 
-        // lane 0: a symbol cut short at 4093 by the next map_start, then one with a gap
-        // in its indices, then one whose profile input changes after its map_start
-        post_partial(0, 2, 0, 4093);
+        // a symbol cut short at 4093 by the next map_start, then a tone after a
+        // complete symbol, a map_start at index 5 in mid-symbol, a gap in the indices,
+        // and a symbol whose profile input changes after its map_start
+        post_partial(0, 1, 0, 4093);
         post_symbol(0, 0);
-        post_partial(0, 1, 0, 4095, 1'b1, 1000);
+        post_tone(0, 0, 0, 1'b0);
+        post_partial(0, 1, 0, 99);
+        post_tone(0, 1, 5, 1'b1);
+        post_partial(0, 1, 6, 200, 1'b0);
+        post_partial(0, 0, 0, 4095, 1'b1, 1000);
         post_symbol(0, 1, 1'b1, 1'b0, 1'b1);
-        dropped_count[0] += 2;
-
-        // lane 1: a tone after a complete symbol, then a map_start at index 5 in mid-symbol
-        post_symbol(1, 0);
-        post_tone(1, 0, 0, 1'b0);
-        post_partial(1, 1, 0, 99);
-        post_tone(1, 1, 5, 1'b1);
-        post_partial(1, 1, 6, 200, 1'b0);
-        post_symbol(1, 1);
-        dropped_count[1] += 2;
+        dropped_count[0] += 4;
         check_counters("after malformed symbols");
     endtask
