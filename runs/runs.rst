@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one build of the block at the slow corner. Synthesis figures are
+synthesis's own estimate with wires by fan-out; placement figures are with
+ideal clocks. Overflow and router DRC need a global and a detailed route, which
+these runs did not reach (n/a).
+
+=====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
+run    commit   stage        LANES  cells    area um2    WNS ps   TNS   hold    overflow  DRC
+=====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
+r01    64decad  synthesis    2      193,441  62,681      -56      n/a   n/a     n/a       n/a
+r01    64decad  synthesis    1      97,432   32,044      -53      n/a   n/a     n/a       n/a
+r02    e95a170  placement    1      101,904  52,025      +37.4    0     +23.4   n/a       n/a
+=====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
+
+Area is the synthesized cell and memory area for synthesis and the core area
+for placement. The synthesis WNS is the clock miss that synthesis estimates
+for the finished layout, before any repair.
+
+Records: ``r01-first-synthesis.rst`` (cell count and the number of lanes) and
+``r02-placement-one-lane.rst`` (floorplan and placed timing).
