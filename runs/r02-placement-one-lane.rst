@@ -27,8 +27,7 @@ so 62% gives a core of 52,254 um2, and 1.3 to 1 gives the outline above. Scan
 flops and taps bring the cells to 65.8% of the core. The frame buffer forms the
 north row (four face-to-face pairs, then the values macro), and the transform's
 memories, the phase table, the map and the kernel spectra form the south row,
-each under the stage it serves. The picture (``placement.png``) shows the cell
-density.
+each under the stage it serves. The picture beside this record shows the cell density.
 
 Without repair the placed WNS was -1.96 ps (TNS -5.7 ps). Buffering of
 high-fanout nets and setup repair aimed at 25 ps of margin gave the figures

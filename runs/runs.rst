@@ -18,5 +18,5 @@ Area is the synthesized cell and memory area for synthesis and the core area
 for placement. The synthesis WNS is the clock miss that synthesis estimates
 for the finished layout, before any repair.
 
-Records: ``r01-first-synthesis.rst`` (cell count and the number of lanes) and
-``r02-placement-one-lane.rst`` (floorplan and placed timing).
+Records: r01 is "First synthesis" (cell count and the number of lanes) and
+r02 is "Placement of the one-lane block" (floorplan and placed timing).
