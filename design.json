@@ -52,7 +52,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 28,
+    "seconds": 16,
     "plusargs": [
       "+TEST=workload",
       "+TEST=back_to_back",
