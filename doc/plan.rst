@@ -1,18 +1,19 @@
 augite-CFR implementation plan
 ==============================
 
-augite-CFR is a flat ASAP7 block with two lanes, each of which takes one 4K
-OFDM symbol at a time from the QAM mapper, runs up to four tone-reservation
-iterations on it and streams the result to the cyclic-prefix inserter. It runs
-at 1.41 GHz (``clk``, 709 ps) with about 85,000 placed cells (estimate) and 36
-SRAM macros. This plan adds the floorplan, clocking, power and the budgets
-behind them to the specification. The ports and registers are in the
-interface description.
+augite-CFR is a flat ASAP7 block that takes one 4K OFDM symbol at a time from
+the QAM mapper, runs up to four tone-reservation iterations on it and streams
+the result to the cyclic-prefix inserter. Each lane serves one channel, and
+the block is built with one lane (``LANES = 1``). It runs at 1.41 GHz
+(``clk``, 709 ps). Synthesis gives 97,432 cells and 19 SRAM macros (run record
+r01), and the first placement 101,904 cells. This plan adds the floorplan,
+clocking, power and the budgets behind them to the specification. The ports
+and registers are in the interface description.
 
 Block diagram
 -------------
 
-Tones enter each lane on the west edge and go to the packer, which collects
+Tones enter the lane on the west edge and go to the packer, which collects
 four tones into a 128-bit word and writes it into one of the lane's two
 frame-buffer slots. Each slot is four 256x128 macros, one per quarter of the
 symbol. While the mapper fills one slot, the lane iterates on the other.
@@ -28,11 +29,52 @@ accumulates each reserved tone's correction, scales it by the kernel weight
 and writes the value back. After the last iteration the final pass sends the
 transform's output east on ``cp_``.
 
-Shared by both lanes, between them at mid-width, are the kernel unit (the
-kernel-spectra macro and the step multiply) and the map unit (the
-reserved-tone map macro). The ring node, on ``ring_clk``, sits near the
-middle of the south edge with the three clock-domain crossings: the
-configuration and the table words towards ``clk``, and the status back.
+Two units serve every lane: the kernel unit (the kernel-spectra macro and the
+step multiply) and the map unit (the reserved-tone map macro). In the
+one-lane floorplan they stand at the east end of the south edge beside the
+updater's phase table. The ring node, on ``ring_clk``, sits near the middle
+of the south edge with the three clock-domain crossings: the configuration
+and the table words towards ``clk``, and the status back.
+
+Number of lanes
+---------------
+
+The block's requirements plan two lanes of about 40,000 cells each, about
+85,000 cells in all, and accept ``LANES`` from 1 to 2. Synthesis at commit
+64decad gave 193,441 cells (50,653 registers) at ``LANES = 2`` and 97,432
+cells (25,908 registers) at ``LANES = 1`` (run record r01). Two lanes are
+above the limits' ceiling of 170,000 cells and above the about 110,000 cells
+that the sign-off command handles on this machine in one level.
+
+We therefore build one lane, which is the RTL's default, lies inside the
+accepted range and comes nearest the planned 85,000 cells. The planned size
+is corrected to about 97,000 synthesized cells and 19 memories (the 17 of the
+lane and the two shared ones). Nothing was padded or cut to reach it.
+
+A lane is about 94,000 cells rather than 40,000. The transform alone is
+56,325 cells, because its ten complex multipliers take about 28,000 and its
+delay lines under 128 samples are 8,128 flops. The units at ``LANES = 1``,
+counted in a build that keeps the module boundaries (run record r01):
+
+=========================  =======  ======
+unit                       cells    flops
+=========================  =======  ======
+transform                  56,325   14,517
+updater and excess         15,053   2,624
+peak search                7,421    1,398
+merge                      4,902    2,198
+reserved-tone list         4,205    2,642
+kernel unit                2,158    384
+list build                 1,899    554
+ring node                  624      219
+crossings (three)          1,297    529
+map unit, packer, other    2,830    843
+=========================  =======  ======
+
+The RTL still builds two lanes, and the ports, the registers and the shared
+slots keep their two-lane form, so lane 1 appears in the interface
+description as the general case. The floorplan scripts are written for one
+lane and stop on a second lane's memories.
 
 Transform on the macros
 -----------------------
@@ -102,7 +144,9 @@ constant. The later stages take their twiddles from constant tables in logic.
 The updater's phase table is a separate macro with the same layout. Its
 address register drives the macro directly and its read data goes straight
 into the complex multiplier's input register, because both paths cross the
-thinned macro channels and have only one cycle.
+thinned macro channels and have only one cycle. At the first placement the
+address path has 422.0 ps of slack and the read path 405.6 ps. Both rest on
+ideal clocks and the memories' typical-only timing, so they are estimates.
 
 Merge and reserved tones
 ------------------------
@@ -112,7 +156,7 @@ tones from the shared map into a local list in merge order (by ``t & 1023``,
 then quarter) and clears the values. The build reads the 128 map words on its
 own slot cycles (256 cycles), merges the four quarter runs (128 cycles) and
 writes 128 zero values, which fits the 600 cycles that the specification
-allows.
+allows. The lane's testbench measures 427 cycles for the longest build.
 
 In a pass the merge fetches values one a cycle in list order into a 16-entry
 queue, starting 16 cycles before the first read and never more than 16 ahead
@@ -137,14 +181,17 @@ the reference model does.
 Cycle budget
 ------------
 
-All figures are cycles of ``clk`` for one lane. The pipeline depths below are
-estimates until the RTL is complete, and the testbench measures the real
-figures (``symbol_cycles``, ``pass_gap_cycles`` and ``latency_cycles``).
+All figures are cycles of ``clk`` for one lane. The derivations below are the
+estimates that the plan was built on. The lane's testbench measures the real
+figures, which are given beside them.
 
 **Pass**, from the first sample into the transform to the last out of the
 peak search: 2,048 read cycles, plus 1,023 cycles of delay lines, plus about
 80 cycles of pipeline (merge registers, stage pairs, twiddle multipliers,
 output saturation and the peak compare, an estimate). That is about 3,150.
+The RTL's pass is exactly 3,110 cycles from the first frame-buffer read to
+the peak search's result, as the specification states, and the testbench
+confirms it.
 
 **Gap**, from the last sample out of the peak search to the next pass's first
 sample in:
@@ -161,13 +208,15 @@ total                                              about 1,080
 
 The limit is 1,100. The updater's own budget (done within 1,060 cycles of
 its start) covers the second and third rows and the multiply-accumulate
-tail.
+tail. The testbench measures the updater done 1,060 cycles after its
+start for 128 tones, and a gap of 1,077 cycles.
 
 **Symbol**, from the start of the list build to the final pass's last
 sample: 600 + 16 + 4 x (3,150 + 1,080) + 3,150 = 20,686, about 20,700 against
-the limit of 25,200. The shortest symbol period is 20.94 us, 29,534 cycles,
-so a lane keeps up with one symbol a period with about 8,800 cycles to
-spare.
+the limit of 25,200. With the measured build, pass and gap it is
+427 + 16 + 4 x (3,110 + 1,077) + 3,110 = 20,301. The shortest symbol period
+is 20.94 us, 29,534 cycles, so a lane keeps up with one symbol a period with
+about 9,200 cycles to spare.
 
 **Latency**, from a symbol's last tone to its first sample out. The worst
 case comes with symbols back to back. The admission rule holds the last tone
@@ -185,12 +234,25 @@ final pass to its first sample, 1,023 + pipeline      about 1,085 (estimate)
 total                                                 about 20,670
 ====================================================  ========
 
-That is within the limit of 24,000 with about 3,300 cycles to spare, and the
-specification's budget of 22,000 leaves a margin over this estimate. Without
-the hold, a second symbol could wait for the whole of the first, which comes
-to about 41,900 cycles (the design review, row R8). Note that the
-testbench's ``symbol_cycles`` also starts at the last tone, so in a
-back-to-back run it includes the 2,048-cycle wait and reads about 22,700.
+The specification's budget of 22,000 leaves a margin over this estimate.
+Without the hold, a second symbol could wait for the whole of the first,
+which comes to about 41,900 cycles (the design review, row R8). Note that
+the testbench's ``symbol_cycles`` also starts at the last tone, so in a
+back-to-back run it includes the 2,048-cycle wait.
+
+The measured figures, each the worst of the lane's testbench runs:
+
+=====================================================  ========  ========
+interval                                               measured  limit
+=====================================================  ========  ========
+list build                                             427       600
+pass                                                   3,110
+gap                                                    1,077     1,100
+``symbol_cycles``, last tone to last sample            22,335    25,200
+latency back to back, last tone to first sample        20,288    24,000
+=====================================================  ========  ========
+
+The latency leaves 3,712 cycles under its limit, and the gap 23.
 
 Shared macros
 -------------
@@ -199,10 +261,12 @@ The kernel-spectra and map macros are shared in fixed slots. A one-bit
 ``shared_slot`` toggles in every ``clk`` cycle from reset, and lane L may
 issue a request only in cycles where it equals L (lane 0 even, lane 1 odd).
 No arbiter is needed and every read has a fixed latency, 3 cycles for the map
-and 4 for the kernel weight, which comes back already scaled by the step
+and 5 for the kernel weight, which comes back already scaled by the step
 size. Half the cycles are enough: the list build reads one map word every
 other cycle, and the updater needs one kernel weight every eight cycles. The
 ring writes these macros only while every lane is idle, so it needs no slot.
+With one lane the odd cycles stay unused, and the lane's timing is the same
+as in a two-lane build.
 
 Clocks
 ------
@@ -246,12 +310,12 @@ reset. Clock gates pass the clock while their domain is in reset, so every
 synchronous reset reaches its flops. The minimum reset length of 6
 ``ring_clk`` cycles (48 ns) is derived in the interface description.
 
-First floorplan
----------------
+Floorplan
+---------
 
-The die area comes from 62% utilization of the macro and standard-cell area,
-with the outline 1.3 to 1, wide east to west. The macro sizes are from their
-LEF:
+The floorplan holds one lane and the two shared memories. The die comes from
+62% utilization of the synthesized cell and memory area, with the outline 1.3
+to 1, wide east to west. The memory sizes are from their LEF:
 
 .. list-table::
    :header-rows: 1
@@ -264,19 +328,19 @@ LEF:
      - total (um2)
    * - 256x128
      - 16.72 x 84
-     - 16
+     - 8
      - 1,404.48
-     - 22,471.68
+     - 11,235.84
    * - 256x64
      - 16.72 x 42
-     - 11
+     - 6
      - 702.24
-     - 7,724.64
+     - 4,213.44
    * - 256x32
      - 8.36 x 42
-     - 2
+     - 1
      - 351.12
-     - 702.24
+     - 351.12
    * - 128x64 single-port
      - 16.72 x 21.6
      - 1
@@ -284,61 +348,92 @@ LEF:
      - 361.152
    * - 128x64 register file
      - 8.36 x 33.6
-     - 2
+     - 1
      - 280.896
-     - 561.792
+     - 280.896
    * - 64x64 register file
      - 8.36 x 28
-     - 4
+     - 2
      - 234.08
-     - 936.32
+     - 468.16
    * - all macros
      -
-     - 36
+     - 19
      -
-     - 32,757.824
+     - 16,910.608
 
-The standard-cell area is taken from the first synthesis. Until then we use
-85,000 cells at 0.14 um2 a cell, 11,900 um2 (an estimate). The die is then
-(32,758 + 11,900) / 0.62 = 72,029 um2, and at 1.3 to 1 the width is
-sqrt(72,029 x 1.3) = 306 um and the height 306 / 1.3 = 235.4 um, so the
-outline is about 306 x 236 um. The figure is redone with the synthesized
-area and fixed at RTL freeze.
+The floorplan script adds up the LEF sizes of the synthesized netlist at
+``LANES = 1``: 15,487.1 um2 of standard cells and 16,910.6 um2 of memories,
+32,397.7 um2 in all. At 62% the core needs 32,397.7 / 0.62 = 52,254 um2, and
+at 1.3 to 1 that is sqrt(52,254 / 1.3) = 200.5 um high. The height is rounded
+up to an even number of 0.27 um rows (744), and then by two rows at a time
+until the core's top edge lies on the M4 track grid of 0.048 um, because the
+north row's memories hang from that edge and their pins must land on tracks.
+That gives 748 rows, 201.960 um, and a width of 4,862 sites of 0.054 um,
+262.548 um. With a 1.08 um margin on every side the die is 264.708 x 204.120
+um. The rounding leaves the starting utilization at 61.1%.
 
-Lane 0 takes the north half and lane 1 the south half, mirrored about the
-midline, so both lanes time alike. Each lane's macros form one row, 84 um deep,
-along its outer edge, in pipeline order from west to east, so that each macro
-sits over the stage it serves. The rows leave a central band of
-236 - 2 x 84 = 68 um, in which the logic runs west to east with the
-``map_`` pins on the west edge and the ``cp_`` pins on the east edge.
+**North row.** The eight frame-buffer macros stand along the north edge from
+the west corner in four face-to-face pairs (MY and R0), one pair for each
+quarter with its two slots, their pin edges across a 16.6 um channel. A pair
+has 2 x 267 = 534 pins. Inside the channel the rows are about 14.4 um long
+between the two 1.08 um halos, just over the 14 um under which a row gets no
+tap cell, and the channel is a little over half full of pins (estimate). The
+value macro closes the row, which ends 208.8 um from the west core edge. The
+merge and the packer lie in the band below the pairs, near the ``map_`` pins.
 
-The eight frame-buffer macros of a lane stand in four face-to-face pairs (MY
-and R0), their pin edges across a shared channel. A pair has 2 x 267 = 534
-pins, and the channel must be at least 14 um wide: narrower rows get no tap
-cells, and at 14 um the channel is about two thirds full (estimate). The
-merge lies in the band directly below the pairs. The smaller macros are
-stacked two high to the row's 84 um: the five 256x64 and the 256x32 in three
-columns 16.72 um wide, the 128x64 and one 64x64 register file in one column
-8.36 um wide, and the other 64x64 in another. They need three more 14 um pin
-channels. The row is then 4 x (2 x 16.72 + 14) + 3 x 16.72 + 2 x 8.36 +
-3 x 14 = 298.6 um, about 299 of the 306. Macros lie flush with the core
-edge, and no row narrower than 14 um is left between them.
+**South row.** The transform's memories run along the south edge in stage
+order from the west corner: the twiddles, the two 512-sample delay lines, the
+256-sample lines (a 256x64 and the 128x64 register file) and the two
+128-sample register files stacked in one column. They form three
+face-to-face pairs with 16.6 um channels, and the row ends 133.6 um from the
+west core edge. At the east end stand the phase table with the map macro
+stacked on it, a channel, and the kernel-spectra macro, with the updater in
+the band above them. East of the kernel-spectra macro the ECO reserve of 600
+um2 fills the rows to the core edge. The south row is the north row's
+orientation mirrored about the east-west axis (R180 and MX).
 
-The two updaters sit at mid-width against the midline, beside their lanes'
-phase-table macros. The kernel-spectra and map macros stand side by side on
-the midline between the updaters (about 33 x 42 um), with a placement reserve
-of about 600 um2 beside the kernel-spectra macro for the late change. Spare
-cells (flops, NAND, NOR, XOR and muxes) are spread near the updaters and the
-ring node. The ring node and the ring and scan pins are near the middle of
-the south edge.
+Every macro lies flush with its core edge, no row piece under 14 um is left
+between macros, and every memory's M4 pins lie on the M4 tracks. The core
+edges are chosen so that only the 28 um register files have to move, by less
+than one track, to meet them. The band between the rows is about 74 um high
+over the 256x64 memories and carries the data from west to east.
 
-With the estimated cell area, the standard cells fill about 30% of the area
-left beside the macros (estimate), so the first placement can follow the data
-flow without fighting for room. This is a first arrangement for the first
-placement, and the floorplan script finds every macro by its instance name
-and places it from the data flow. The packing of the small-macro columns may
-follow the O-tree placement of rectangular and L-shaped blocks described in
-the reference on rectilinear block packing.
+**Pins.** The ``map_`` pins take the west edge and the ``cp_`` pins the east
+edge, both within the band, so that no wire from a pin has to pass round a
+memory. ``clk`` enters on the west edge at the midline with ``rst_n`` beside
+it. The gap in the south row, just east of the centre, holds ``ring_clk``,
+the ring and scan pins, the ring node and the spare cells for the ring side.
+
+The floorplan script finds every memory by its instance name and places it
+from the data flow. It stops on a memory that it has no place for, so a
+two-lane build needs new rows.
+
+First placement
+---------------
+
+The first placement of the one-lane floorplan, with the timing-driven placer
+and the repair of design rules and setup, gave these figures. The clocks are
+ideal and the memories have only a typical timing model, derated by 10%, so
+the slacks are estimates until the clock tree is built.
+
+==========================================  ====================
+figure                                      value
+==========================================  ====================
+placed cells, without taps                  101,904
+utilization of the core                     65.8%
+worst setup slack, total negative slack     +37.4 ps, 0
+worst hold slack                            +23.4 ps
+SLVT and LVT share of cells                 13.9% and 31.0%
+phase-table address path                    +422.0 ps
+phase-table read path                       +405.6 ps
+frame-buffer read into the merge            +389.3 ps
+==========================================  ====================
+
+Flops and clock gates stay RVT. The worst paths are the updater's product
+(``operand_y`` to ``product_high``, +37.4 ps), the twiddle squarer in the
+transform's ``u_twiddle1`` (+41.2 ps) and the kernel unit's weight adder
+(+40.3 ps).
 
 Power grid
 ----------
@@ -355,15 +450,15 @@ macros draw the powers that the requirements assume (estimates):
 ========================  =====  ========  ========
 macro                     count  each mW   total mW
 ========================  =====  ========  ========
-256x128                   16     2.0       32.0
-256x64                    11     1.5       16.5
-smaller macros            9      0.8       7.2
-all macros                36               55.7
+256x128                   8      2.0       16.0
+256x64                    6      1.5       9.0
+smaller macros            5      0.8       4.0
+all macros                19               29.0
 ========================  =====  ========  ========
 
 The standard cells' power comes from the power analysis with the activity of
-the testbench's sustained workload run. The frame-buffer rows draw 32 of the
-macros' 55.7 mW, so the strap pitch over them is the first to check.
+the testbench's sustained workload run. The frame-buffer row draws 16 of the
+macros' 29 mW, so the strap pitch over it is the first to check.
 
 M7 reservation
 --------------
@@ -371,10 +466,10 @@ M7 reservation
 Signals use M1 to M7, and M8 and M9 carry power only. Every third M7 track
 across the whole die is kept free for the chip's modulator-to-DAC bus: it is
 a routing obstruction in the layout and a gap in the M7 obstruction of the
-block's LEF. The vias from M6 to M8 are placed between the reserved tracks.
-This takes a third of M7 from the macro channels, which is one more reason
-for the 14 um channel width and for registering macro pins next to the
-macros.
+block's LEF. M6 reaches M8 through narrow M7 straps on the free tracks
+between the reserved ones. This takes a third of M7 from the macro channels,
+which is one more reason for the wide channels and for registering macro
+pins next to the macros.
 
 ECO reserve and late change
 ---------------------------
@@ -391,6 +486,8 @@ and at most 3% of the other standard cells may move.
 The new logic is estimated at a few hundred cells: three 16-bit registers in
 the ring node, their wider crossing, the per-slot snapshot of four values
 and a 16-bit four-way select. The select and the multiplier's new input go
-into the 600 um2 reserve beside the kernel-spectra macro, and the ring-side
+into the 600 um2 reserve east of the kernel-spectra macro. The reserve is a
+hard placement blockage, because the placer and the legalizer both filled a
+soft one, and the ECO removes it before it places its cells. The ring-side
 registers use the spare cells near the ring node. Both figures are estimates
 until the ECO is synthesized.
