@@ -24,6 +24,12 @@ the low bits. Two memories are shared between the lanes: the kernel spectra and
 the reserved-tone map. Lane 0 uses them in even cycles of ``clk`` and lane 1 in
 odd cycles, so no two requests meet and every shared read has a fixed latency.
 
+The block is built with one lane. Two lanes synthesize to about 193,000
+cells, above the limits' ceiling of 170,000 and above what the sign-off
+command handles, and one lane comes nearest the planned size (the
+implementation plan, section Number of lanes). The RTL still builds two
+lanes, and this document describes that case wherever it differs.
+
 Number formats
 --------------
 
