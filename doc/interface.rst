@@ -11,7 +11,10 @@ the registers. The arithmetic and the cycle budget are in the specification.
 
 The number of lanes is the parameter ``LANES`` (1 or 2). Lane vectors are
 packed with lane 0 in the low bits, so lane ``L`` of ``map_index`` is
-``map_index[12*L+11:12*L]``.
+``map_index[12*L+11:12*L]``. The block is built with ``LANES = 1``, so every
+lane vector is one lane wide (``map_index`` is 12 bits, ``cp_data_i`` 32)
+and only lane 0 exists. This page describes two lanes as the general case,
+and says where one lane differs.
 
 Ports
 -----
@@ -236,8 +239,8 @@ cycle  cp_valid  cp_start  index a [11:0]   index b [23:12]
 3      1         0         1536             3584
 =====  ========  ========  ===============  ===============
 
-Each lane's output follows the order of its input symbols. The two lanes run
-independently.
+Each lane's output follows the order of its input symbols. With two lanes,
+the lanes run independently.
 
 Register ring
 -------------
@@ -288,11 +291,11 @@ can have idle cycles between its beats, and the idle cycles reach
      - 2
      - one 32-bit beat
    * - 1
-     - transform twiddles (both lanes)
+     - transform twiddles (every lane)
      - 3
      - word [31:0], then word [63:32]; address [7:0]
    * - 2
-     - updater phase table (both lanes)
+     - updater phase table (every lane)
      - 3
      - as space 1
    * - 3
@@ -409,8 +412,11 @@ reach the ring with the status, some ``ring_clk`` cycles late. ``DONE_L``
 counts a symbol when its last sample leaves ``cp_``. ``OVERRUNS_L`` counts a
 symbol at most once, for a reserved-tone value that the merge could not fetch
 in time (the specification, section Merge, gives the maps that cannot
-overrun). With ``LANES = 1`` the counters of lane 1 and its idle bit read 0, and
-the writable bit looks only at lane 0.
+overrun).
+
+With ``LANES = 1`` the counters of lane 1 (0x030 to 0x032) and its idle bit
+in STATUS read 0, and the writable bit looks only at lane 0. CONTROL bit 1 is
+stored and reads back as written, but it has no effect.
 
 The STATUS fields are:
 
@@ -461,16 +467,16 @@ tables-valid is 0. The host loads them as follows:
    Each lane finishes the symbols it holds and then refuses new ones.
 2. Read STATUS until writable is 1. It stays 1 until CONTROL is written
    again, because no lane can start a symbol while tables-valid is 0.
-3. Write the table words, table packets at least 8 ``ring_clk`` cycles apart.
-   Twiddle and phase words go to both lanes.
+3. Write the table words, table packets at least 10 ``ring_clk`` cycles
+   apart. Twiddle and phase words go to every lane.
 4. Read TABLE_DROPS and STATUS. If the count moved or reload is set, clear
    reload and repeat from step 2.
 5. Write CONTROL with tables-valid 1.
 
 A table write is taken when STATUS would read writable 1, the core is not in
 reset and the table channel is idle. Any other table write is dropped and
-counts one in TABLE_DROPS. The full set of 896 words takes about 57 us at
-8 cycles a word. Writing a configuration register during a load makes
+counts one in TABLE_DROPS. The full set of 896 words takes about 72 us at
+10 cycles a word. Writing a configuration register during a load makes
 writable drop until the new generation is acknowledged, and table writes in
 that window are dropped, so the load should touch CONTROL only at its start
 and end. The macros are not reset, so after power-up the tables must be loaded
@@ -554,9 +560,10 @@ Requests that meet
 
    * - case
      - outcome
-   * - both lanes read the kernel or map macro
+   * - both lanes read the kernel or map macro (``LANES = 2``)
      - fixed slots, lane 0 in even ``clk`` cycles and lane 1 in odd ones, so
-       they never meet and every read has a fixed latency
+       they never meet and every read has a fixed latency. With one lane,
+       lane 0 keeps to the even cycles
    * - a table write against a lane's reads of a table
      - cannot happen, tables are written only while every lane is idle and
        tables-valid is 0
@@ -576,7 +583,7 @@ Requests that meet
      - the symbol is taken and processed with the old tables, and the table
        write is dropped and counted, because writable needs a status with the
        new generation showing every lane idle
-   * - two table packets closer than 8 ``ring_clk`` cycles
+   * - two table packets closer than 10 ``ring_clk`` cycles
      - the second is dropped and counted
    * - a register write and a read of the same address in one packet stream
      - done in packet order, a read after a write returns the written
