@@ -34,7 +34,8 @@ simulation, or stages of the flow.
        The lines become 512, 512, 256, 256, 128 and 128 samples, one to a
        listed macro, with 254 samples a lane in flops, and a pass gets about
        1,024 cycles shorter.
-     - first synthesis (36 macros, flop count per lane), and every testbench
+     - the first synthesis, run record r01 (19 memories at ``LANES = 1``,
+       8,128 flops in the lines under 128 samples), and every testbench
        run, which checks the transform bit for bit against the model
    * - R2
      - serious
@@ -133,10 +134,11 @@ simulation, or stages of the flow.
      - minor
      - Frame-buffer pin channels of 10 to 13 um leave rows too short for tap
        cells and are 94% full with 534 pins.
-     - Channels of at least 14 um, about two thirds full. The macro row is
-       then about 299 um of the 306.
-     - tap rule in the early sign-off check, the floorplan check of channel
-       widths in CI, the global-route congestion map
+     - Channels of 16.6 um, which leave rows of about 14.4 um between the
+       halos and are a little over half full (estimate). The one-lane north
+       row then ends 208.8 um from the west core edge, of 262.5 um.
+     - tap rule in the early sign-off check, the floorplan check in CI (no
+       row piece under 14 um), the global-route congestion map
    * - R12
      - minor
      - A crafted full-scale spectrum drives a transform output to 41,720,
