@@ -197,3 +197,64 @@ macros, the phase-table read path (about 400 ps left after a derated 240 ps
 macro access, an estimate from the typical-only macro timing), the pin
 counts against the edge lengths, the die size from 62% utilization, the ECO
 reserve, and the lockup latch between the two domains in ``shift``.
+
+Review of the one-lane plan
+---------------------------
+
+Building one lane changed the floorplan, so the plan was reviewed again in the
+same way, from the requirements and the plan only. The findings and what
+became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - N1
+     - serious
+     - A core of 748 rows is 4,207.5 M4 pitches tall, so the south row,
+       hung from the bottom core edge, would have its M4 pins halfway between
+       tracks.
+     - None needed. The macros are placed so that their pins land on the
+       tracks: a check of every memory pin in the placed design against the
+       M4 track grid found none off a track.
+     - pin check on the placed DEF of commit e95a170
+   * - N2
+     - serious
+     - ``map_ready`` comes from a flop with a synchronous reset. When
+       ``rst_n`` falls within a cycle, the port is still high at the next edge,
+       the mapper counts a tone as sent, and the lane resets at that edge and
+       loses it.
+     - ``map_ready`` is gated by the core reset synchronizer's output, which
+       asserts at once, so the port falls with the reset. The path is inside
+       the reset pins' bounded delay.
+     - ``core_reset`` and ``reset_sweep`` (resets in mid-traffic)
+   * - N3
+     - minor
+     - The spacing rule for table packets counted from their first beats,
+       while packets may have idle cycles between beats. A packet whose last
+       beat comes late still holds the table channel when the next packet,
+       started 10 cycles later, completes its word, which is then dropped.
+     - Table packets are sent without idle cycles between their beats, as the
+       interface description now states.
+     - ``tables``
+   * - N4
+     - minor
+     - The gap ends when the next pass's first sample enters the transform,
+       3 cycles after its first frame-buffer read, but the measurement
+       subtracted a pass counted from that read, which made the figure 3
+       cycles short.
+     - The pass is stated from the first sample entering the transform
+       (3,107 cycles), and the testbench subtracts that.
+     - every testbench run (``FIGURE pass_gap_cycles``)
+   * - N5
+     - minor
+     - The spare cells have no function in the frozen netlist.
+     - None. The spare cells are there for the planned functional change,
+       which the block's requirements announce, and they are tied off so that
+       they never switch.
+     - placement (spare cells placed near the updater and the ring node)

@@ -159,9 +159,11 @@ Ports
 Every input and output of the ``map_``, ``cp_`` and ``ring_`` groups is
 sampled or launched on the rising edge of its clock. The port budgets are
 280 ps on ``map_`` inputs and ``map_ready``, 320 ps on ``cp_`` outputs and
-3.2 ns each way on ``ring_``. ``map_ready``, ``cp_valid`` and
-``ring_out_valid`` come straight from flops, and no output depends on an input
-in the same cycle.
+3.2 ns each way on ``ring_``. ``cp_valid`` and ``ring_out_valid`` come
+straight from flops. ``map_ready`` comes from a flop and is also held low by
+the core reset from the moment ``rst_n`` is asserted, so that no tone is taken
+in the cycle in which the reset begins. No output depends on a data input in
+the same cycle.
 
 Tone input
 ----------
@@ -329,7 +331,8 @@ unchanged and ignored. A start beat in the middle of a packet begins a new
 packet and abandons the old one, which then has no effect. After a ring reset
 the node forwards beats again but acts on none until the next start beat.
 
-Table packets for this node must start at least 10 ``ring_clk`` cycles apart.
+Table packets for this node must be sent without idle cycles between their
+beats and must start at least 10 ``ring_clk`` cycles apart.
 Each table word crosses to ``clk`` in its own four-phase transfer, and a
 second word that arrives while the first is still in transfer is dropped and
 counted. Register packets have no spacing rule.

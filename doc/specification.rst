@@ -312,10 +312,11 @@ latency: last tone in to first sample out                              22,000   
 
 The symbol period with the shortest cyclic prefix (20.94 us) is 29,534 cycles.
 
-A pass takes exactly 3,110 cycles from its first frame-buffer read to the
-peak search's result: 3 cycles from the read to the transform's input, 1,055
-cycles of transform latency, 2,047 more output cycles and 5 cycles of peak
-search. Every iteration of a symbol therefore takes 3,110 cycles plus its gap.
+A pass takes exactly 3,107 cycles from its first sample entering the
+transform to the peak search's result: 1,055 cycles of transform latency,
+2,047 more output cycles and 5 cycles of peak search. The frame-buffer read
+that feeds the first sample comes 3 cycles earlier. Every iteration of a
+symbol therefore takes 3,107 cycles plus its gap.
 
 The testbench measures the figures at the ports. The symbol time runs from
 the cycle in which a symbol's last tone is accepted to its last ``cp_``
@@ -323,7 +324,7 @@ sample, which bounds the lane's processing time from above. The latency runs
 from the same cycle to the symbol's ``cp_start``. The gap is found from two
 symbols that differ only in their iteration count, sent to an idle lane: the
 difference of their latencies, divided by the difference of the counts, less
-the pass of 3,110 cycles. A pass longer than stated would show up in the gap,
+the pass of 3,107 cycles. A pass longer than stated would show up in the gap,
 so the figure is never optimistic.
 
 Admission

@@ -231,6 +231,13 @@ module augite_cfr #(
     logic [LANES-1:0]       map_tone_valid;
     logic [11:0]            map_tone;
 
+    // The ready flop only clears at the next clock edge, so a tone offered in the
+    // cycle that reset begins would be taken and then lost. We hold the port low
+    // from the moment the synchronizer asserts.
+    logic [LANES-1:0] lane_ready;
+
+    assign map_ready = lane_ready & {LANES{!core_reset}};
+
     for (genvar L = 0; L < LANES; L++) begin : gen_lane
         cfr_lane #(
             .LANE (L)
@@ -239,7 +246,7 @@ module augite_cfr #(
             .reset               (core_reset),
             .test_enable         (scan_en),
             .map_valid           (map_valid[L]),
-            .map_ready           (map_ready[L]),
+            .map_ready           (lane_ready[L]),
             .map_data_i          (map_data_i[16*L +: 16]),
             .map_data_q          (map_data_q[16*L +: 16]),
             .map_index           (map_index[12*L +: 12]),
