@@ -255,6 +255,6 @@ became of them:
      - minor
      - The spare cells have no function in the frozen netlist.
      - None. The spare cells are there for the planned functional change,
-       which the block's requirements announce, and they are tied off so that
-       they never switch.
+       which the block's requirements announce. Their inputs are tied low, so
+       their outputs never switch.
      - placement (spare cells placed near the updater and the ring node)
