@@ -202,4 +202,15 @@ module tb_ring_host (
         send_packet('{header(1'b1, space, address), data[31:0], data[63:32]});
     endtask
 
+    // The same word twice, the second packet starting distance cycles after the first
+    // (4 to 8), which breaks the spacing rule on purpose.
+    task automatic write_table_pair(int space, int address, logic [63:0] data, int distance);
+        write_table(space, address, data);
+        take_ring();
+        repeat (distance - 4) @(negedge ring_clk);
+        last_table_start = ring_cycle + 1;
+        busy = 1'b0;
+        send_packet('{header(1'b1, space, address), data[31:0], data[63:32]});
+    endtask
+
 endmodule

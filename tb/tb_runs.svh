@@ -231,6 +231,16 @@
         u_ring.write_table(1, 17, {tables[17][31:0], tables[17][63:32]});
         u_ring.wait_cycles(16);
         u_ring.expect_register(TABLE_DROPS, table_drops, "after a table write with tables-valid 0");
+
+        // A second word 4 or 5 cycles behind the first is dropped, in the cycles where
+        // the crossing's acknowledge is still on its way back. At 6 and 7 cycles the
+        // crossing is idle again and the RTL takes the word.
+        for (int distance = 4; distance < 6; distance++) begin
+            u_ring.write_table_pair(1, 40 + distance, tables[40 + distance], distance);
+            table_drops++;
+        end
+        u_ring.wait_cycles(16);
+        u_ring.expect_register(TABLE_DROPS, table_drops, "after table words closer than the spacing rule");
         refuse_start = '0;
         write_config(CONTROL, control);
         wait_status(CURRENT, 1'b1, "after setting tables-valid");
