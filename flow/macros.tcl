@@ -13,6 +13,7 @@ set site_width 0.054
 # between two halos, since narrower pieces get no tap.
 set macro_halo $::env(MACRO_HALO)
 set channel $::env(PIN_CHANNEL)
+set wide_spacing 0.072
 
 # memories by instance name and master
 # The floorplan holds one lane. Any other memory, a second lane's too, stops the script.
@@ -68,8 +69,13 @@ puts "macros: found [dict size $macros] memories"
 # edge inwards. Narrow ones stand against the column's back, so that the space beside them
 # widens the pin channel instead of leaving a sliver without taps. Every east-facing column
 # followed by a west-facing one has a pin channel between them, so the frame buffers form four
-# face-to-face pairs, one for each quarter with its two slots. Back-to-back columns abut. The
-# south row is the north row's orientation mirrored about the east-west axis (R180 and MX).
+# face-to-face pairs, one for each quarter with its two slots. Back-to-back columns stand
+# 0.072 um apart, the M4 spacing that the memories' obstructions need as wide metal. The south
+# row is the north row's orientation mirrored about the east-west axis (R180 and MX). Its
+# memories don't stack, because a flipped memory's first read-data pin lies 0.048 um below its
+# top edge, too close to a memory above, and a gap that keeps the upper memory's pins on the
+# tracks is a whole track. The register files and the map stand back to back with their
+# neighbours instead.
 set north_row {
     east {frame0}               west {frame4}
     east {frame1}               west {frame5}
@@ -80,10 +86,12 @@ set north_row {
 set transform_row {
     east {twiddles}             west {delay512_a}
     east {delay512_b}           west {delay256_a}
-    east {delay256_b}           west {delay128_a delay128_b}
+    east {delay256_b}           west {delay128_a}
+    east {delay128_b}
 }
 set updater_row {
-    east {phase map}            west {kernel}
+    west {map}
+    east {phase}                west {kernel}
 }
 
 proc snap_up {value origin step} {
@@ -141,7 +149,7 @@ proc macro_height {inst} {
 
 # Width of a row of columns from its first column's west side, pin channels included.
 proc row_width {columns} {
-    global macros channel site_width
+    global macros channel site_width wide_spacing
     set x 0.0
     set previous west
     foreach {facing names} $columns {
@@ -152,7 +160,7 @@ proc row_width {columns} {
         foreach name $names {
             set column_width [expr {max($column_width, [macro_width [dict get $macros $name]])}]
         }
-        set x [snap_up [expr {$x + $column_width}] 0.0 $site_width]
+        set x [snap_up [expr {$x + $column_width + $wide_spacing}] 0.0 $site_width]
         set previous $facing
     }
     return $x
@@ -160,7 +168,7 @@ proc row_width {columns} {
 
 # Places a row of columns from x on the north or south core edge and returns its east end.
 proc place_row {columns x side} {
-    global macros channel site_width core_left core_top core_bottom
+    global macros channel site_width wide_spacing core_left core_top core_bottom
     set previous west
     foreach {facing names} $columns {
         if {$previous eq "east" && $facing eq "west"} {
@@ -187,7 +195,7 @@ proc place_row {columns x side} {
             }
             place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orient -exact
         }
-        set x [snap_up [expr {$x + $column_width}] $core_left $site_width]
+        set x [snap_up [expr {$x + $column_width + $wide_spacing}] $core_left $site_width]
         set previous $facing
     }
     return $x
