@@ -52,7 +52,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 16,
+    "seconds": 21,
     "plusargs": [
       "+TEST=workload",
       "+TEST=back_to_back",

@@ -11,8 +11,8 @@ package tb_bench_pkg;
     localparam int LATENCY_LIMIT = 24000;
     localparam int GAP_LIMIT = 1100;
 
-    // cycles from a pass's first frame-buffer read to the peak search's result
-    localparam int PASS_CYCLES = 3110;
+    // cycles from a pass's first sample into the transform to the peak search's result
+    localparam int PASS_CYCLES = 3107;
 
     // failures
     int failures = 0;
