@@ -31,3 +31,31 @@ $(PLACE_DB): $(FLOORPLAN_DB) | $(PLACE_DIR)
 
 $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR):
 	mkdir -p $@
+
+# scan chains and the scan_en tree
+$(SCAN_DB): $(PLACE_DB) | $(SCAN_DIR)
+	PLACE_DB=$(PLACE_DB) RESULTS_DIR=$(SCAN_DIR) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/scan.tcl > $(SCAN_DIR)/scan.log 2>&1 \
+	    || { tail -20 $(SCAN_DIR)/scan.log; rm -f $@; exit 1; }
+	grep -E "^(scan_stitch|scan):" $(SCAN_DIR)/scan.log
+
+# clock trees and timing repair
+$(CTS_DB): $(SCAN_DB) | $(CTS_DIR)
+	SCAN_DB=$(SCAN_DB) RESULTS_DIR=$(CTS_DIR) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(CTS_DIR)/cts.log; rm -f $@; exit 1; }
+	cat $(CTS_DIR)/timing.txt
+	grep -E "^(cts|cells):" $(CTS_DIR)/cts.log
+
+# global and detailed routing, fill, extraction, a picture of the routed die and fast-corner hold
+$(ROUTE_DB): $(CTS_DB) | $(ROUTE_DIR)
+	CTS_DB=$(CTS_DB) RESULTS_DIR=$(ROUTE_DIR) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/route.log; rm -f $@; exit 1; }
+	DEF_FILE=$(ROUTED_DEF) IMAGE_FILE=$(ROUTE_DIR)/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/route_image.tcl > $(ROUTE_DIR)/image.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/image.log; rm -f $@; exit 1; }
+	RESULTS_DIR=$(ROUTE_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/fast_hold.tcl > $(ROUTE_DIR)/fast.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/fast.log; rm -f $@; exit 1; }
+	cat $(ROUTE_DIR)/timing.txt
+	grep -h -E "^(global_route|route|cells|fast):" $(ROUTE_DIR)/route.log $(ROUTE_DIR)/fast.log
