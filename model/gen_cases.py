@@ -359,6 +359,81 @@ def peaks():
     return case
 
 
+def impulse_symbol(case, profile, peaks):
+    """Tones whose first pass holds the given time-domain peaks, as (q, amplitude)."""
+    signal = np.zeros(N, dtype=complex)
+    for q, amplitude in peaks:
+        signal[model.bitrev12(q)] = amplitude * cmath.exp(2j * math.pi * case.rng.uniform())
+    tones = spectrum_of(signal)
+    for t in case.reserved(profile):
+        tones[t] = (0, 0)
+    samples = model.transform(tones, model.standard_table())
+    clip = case.config.clip[profile]
+    above = [(q, i * i + s * s) for q, (i, s) in enumerate(samples) if i * i + s * s > clip * clip]
+    above.sort(key=lambda item: (-item[1], item[0]))
+    return tones, above
+
+
+def pair_symbols(case):
+    """Two symbols whose pairs land as the seventh and eighth peaks.
+
+    The two samples of an output cycle are q and q+1 for even q, at positions
+    m and m+2048. In the first symbol six larger single peaks come first and
+    the last cycle (q 4094 and 4095) holds a pair above the clip with the
+    later sample larger, which the sort puts first, so the earlier sample goes
+    in as the eighth peak. In the second the earlier sample of a pair is the
+    larger and the later goes in as the seventh peak, ahead of a smaller
+    single found before it, and a single after the pair then pushes that
+    smaller one out of the list.
+    """
+    for attempt in range(200):
+        rng = case.rng
+        cycles = rng.choice(np.arange(1, 2046), 6, replace=False)
+        singles = [(int(2 * c + rng.integers(0, 2)), 2600 + 150 * k) for k, c in enumerate(cycles)]
+        last, last_above = impulse_symbol(case, 0, singles + [(4094, 1500), (4095, 1900)])
+        if len(last_above) != 8 or [q for q, _ in last_above[6:]] != [4095, 4094]:
+            continue
+
+        cycles = sorted(rng.choice(np.arange(1, 2047), 8, replace=False).tolist())
+        pair = 2 * cycles[6]
+        before = [(int(2 * c + rng.integers(0, 2)), 2600 + 150 * k) for k, c in enumerate(cycles[:5])]
+        small = (2 * cycles[5] + int(rng.integers(0, 2)), 1100)
+        after = (2 * cycles[7] + int(rng.integers(0, 2)), 1250)
+        middle, middle_above = impulse_symbol(case, 2, before + [small, (pair, 1900), (pair + 1, 1500), after])
+        if len(middle_above) != 9 or [q for q, _ in middle_above[5:]] != [pair, pair + 1, after[0], small[0]]:
+            continue
+
+        case.notes.append(f"Lane 0: the first pass holds eight peaks, the pair q = 4094 and 4095 "
+                          f"(positions 2047 and 4095) last, with magnitudes squared "
+                          f"{last_above[7][1]} and {last_above[6][1]} (attempt {attempt}).")
+        case.notes.append(f"Lane 1: the pair q = {pair} and {pair + 1} (positions "
+                          f"{model.bitrev12(pair)} and {model.bitrev12(pair + 1)}) is sixth and "
+                          f"seventh, the single q = {after[0]} after it eighth and the single "
+                          f"q = {small[0]} before it is pushed out as the ninth.")
+        return last, middle
+    raise RuntimeError("no pair placement found")
+
+
+def pairs():
+    case = Case("pairs", "Pairs of one output cycle that enter the peak list at its last "
+                "two places. Profile 2 has a count of 102, whose last group (three tones at "
+                "n = 1000) starts at the end of one list row and ends two entries into the "
+                "next, the last row, so the merge drops that row without a group. The other "
+                "tones of profile 2 have n below 1000.", seed=110)
+    case.use_standard_maps()
+    pool = [t for t in ACTIVE if (t & 1023) < 1000]
+    case.maps[2] = sorted(case.rng.choice(pool, 99, replace=False).tolist() + [1000, 3048, 4072])
+    case.config.count[2] = 102
+    case.kernels[2] = tapered_kernel(102)
+    entries = model.build_list(model.map_words(case.maps), 2, 102)
+    if [tone for tone, _ in entries[99:]] != [1000, 3048, 4072]:
+        raise RuntimeError("the last group of profile 2 does not start at entry 99")
+    last, middle = pair_symbols(case)
+    case.add(0, 0, last)
+    case.add(1, 2, middle)
+    return case
+
+
 def alternating():
     case = Case("alternating", "Each lane alternates two profiles with different clip levels, "
                 "counts and kernels, so every symbol must use its own snapshot. Profile 1's "
@@ -377,7 +452,7 @@ def alternating():
 
 def main():
     for make in (normal, workload, dense_maps, overrun, no_iterations, clamped,
-                 saturation, peaks, alternating):
+                 saturation, peaks, alternating, pairs):
         make().write()
 
 
