@@ -383,8 +383,9 @@ def pair_symbols(case):
     later sample larger, which the sort puts first, so the earlier sample goes
     in as the eighth peak. In the second the earlier sample of a pair is the
     larger and the later goes in as the seventh peak, ahead of a smaller
-    single found before it, and a single after the pair then pushes that
-    smaller one out of the list.
+    single found before it. A single after the pair, between the two in
+    size, then pushes that smaller one out of the list, which tells whether
+    the later sample went in at its own place.
     """
     for attempt in range(200):
         rng = case.rng
@@ -398,18 +399,19 @@ def pair_symbols(case):
         pair = 2 * cycles[6]
         before = [(int(2 * c + rng.integers(0, 2)), 2600 + 150 * k) for k, c in enumerate(cycles[:5])]
         small = (2 * cycles[5] + int(rng.integers(0, 2)), 1100)
-        after = (2 * cycles[7] + int(rng.integers(0, 2)), 1250)
+        after = (2 * cycles[7] + int(rng.integers(0, 2)), 1700)
         middle, middle_above = impulse_symbol(case, 2, before + [small, (pair, 1900), (pair + 1, 1500), after])
-        if len(middle_above) != 9 or [q for q, _ in middle_above[5:]] != [pair, pair + 1, after[0], small[0]]:
+        if len(middle_above) != 9 or [q for q, _ in middle_above[5:]] != [pair, after[0], pair + 1, small[0]]:
             continue
 
         case.notes.append(f"Lane 0: the first pass holds eight peaks, the pair q = 4094 and 4095 "
                           f"(positions 2047 and 4095) last, with magnitudes squared "
                           f"{last_above[7][1]} and {last_above[6][1]} (attempt {attempt}).")
         case.notes.append(f"Lane 1: the pair q = {pair} and {pair + 1} (positions "
-                          f"{model.bitrev12(pair)} and {model.bitrev12(pair + 1)}) is sixth and "
-                          f"seventh, the single q = {after[0]} after it eighth and the single "
-                          f"q = {small[0]} before it is pushed out as the ninth.")
+                          f"{model.bitrev12(pair)} and {model.bitrev12(pair + 1)}) goes in as the "
+                          f"sixth and seventh peaks, the single q = {after[0]} after it comes "
+                          f"between them, and the single q = {small[0]} before it is pushed out "
+                          f"as the ninth.")
         return last, middle
     raise RuntimeError("no pair placement found")
 
