@@ -29,6 +29,7 @@ module tb_augite_cfr;
     logic ring_clk = 1'b0;
     logic rst_n = 1'b0;
     logic ring_rst_n = 1'b0;
+    logic scan_mode = 1'b0;
     real clk_period = 0.709;
     realtime clk_low = 0.354;
     realtime clk_high = 0.355;
@@ -79,7 +80,7 @@ module tb_augite_cfr;
         .ring_out_start (ring_out_start),
         .ring_out_data  (ring_out_data),
         .scan_en        (1'b0),
-        .scan_mode      (1'b0),
+        .scan_mode      (scan_mode),
         .scan_in        (12'd0),
         .scan_out       (scan_out)
     );

@@ -329,6 +329,13 @@
         #5.0;
         u_ring.expect_register(CONTROL, mirror[CONTROL], "in core reset");
         wait_status(CORE_IN_RESET, 1'b1, "in core reset", 100);
+
+        // scan_mode passes the reset pins straight through, so the core stays in
+        // reset and the ring node keeps its registers
+        scan_mode = 1'b1;
+        repeat (200) @(posedge clk);
+        u_ring.expect_register(CONTROL, mirror[CONTROL], "with scan_mode high in core reset");
+        scan_mode = 1'b0;
         write_config(CONTROL, control & ~32'h10);
         u_ring.write_table(2, 9, tables[256 + 9]);
         table_drops++;
