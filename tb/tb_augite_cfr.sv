@@ -158,6 +158,15 @@ module tb_augite_cfr;
             fail($sformatf("map_ready %b cp_valid %b cp_start %b in or just after core reset", map_ready, cp_valid, cp_start));
     end
 
+    // map_ready falls as rst_n does, so that no tone is taken at the next clk edge.
+    // The check runs 1 ps after the fall.
+    always @(negedge rst_n)
+        if ($realtime > 0.0) begin
+            #0.001;
+            if (map_ready !== '0)
+                fail($sformatf("map_ready %b 1 ps after rst_n fell", map_ready));
+        end
+
     always @(negedge ring_clk) begin
         ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
         if (ring_low_edges > 2 && ring_out_valid !== 1'b0)
