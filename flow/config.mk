@@ -20,3 +20,10 @@ export PLACE_DENSITY ?= 0.70
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree and repair after it
+# The skew bound covers the routing as well. These stages load the slow corner alone, and the
+# hold margin leaves room for the fast one, where shift paths between distant leaves of the
+# tree come closest.
+export MAX_SKEW ?= 30
+export HOLD_MARGIN ?= 25

@@ -1,0 +1,178 @@
+# Clock trees: clk from the die centre, ring_clk on its own, memories hung on the register tree
+
+source flow/libraries.tcl
+read_db $::env(SCAN_DB)
+read_sdc $::env(SDC_FILE)
+source flow/test_controls.tcl
+source flow/hold_margins.tcl
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/dont_use.tcl
+set_max_fanout 24 [current_design]
+set stage cts
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# memory clock pins
+# The tree builder would put the memories on a macro tree of their own, clocked well ahead of
+# the registers, and hold repair would pay for that. Their clock pins are taken off before the
+# tree is built and joined to the nearest leaf of their own branch afterwards.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getName] ni {clk rclk wclk}} continue
+        lappend memory_clocks $pin [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# root at the die centre
+# clk enters at the west edge. A kept buffer at the centre drives the whole clock, so that the
+# tree grows from there.
+set die [$block getDieArea]
+set centre [list [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}] \
+    [expr {double([$die yMin] + [$die yMax]) / 2 / $dbu}]]
+set root [insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_R -location $centre \
+    -buffer_name clk_root -net_name clk_centre]
+set_dont_touch $root
+
+clock_tree_synthesis -max_skew $::env(MAX_SKEW)
+
+# memories onto the tree
+# Each memory gets a buffer of its own on the leaf net of its former net's branch, behind no
+# clock gate and no inversion, whose driver is closest to the memory's clock pin. Only nets
+# that clock flops and have room under the fanout limit count as leaves. Hung straight on a
+# leaf, two memories had loaded a small buffer to 450 ps of slew.
+proc branch_leaves {net} {
+    set leaves {}
+    set nets [list $net 0]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach {net inverted} $nets {
+            set flops 0
+            set loads 0
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} continue
+                incr loads
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set out [lindex [lmap term [$inst getITerms] {
+                        expr {[$term isOutputSignal] ? [$term getNet] : [continue]}
+                    }] 0]
+                    if {$out ne "" && $out ne "NULL"} {
+                        lappend next $out [expr {[string match INV* $master] ? !$inverted : $inverted}]
+                    }
+                } elseif {[regexp {^S?DFF|^SDF} $master]} {
+                    incr flops
+                }
+            }
+            if {$flops > 0 && $loads < 24 && !$inverted} {
+                lappend leaves $net
+            }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set box [[$pin getInst] getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return {}
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set branches {}
+set memory_nets {}
+foreach {pin net} $memory_clocks {
+    set memory [$pin getInst]
+    if {[dict exists $memory_nets [$memory getName]]} {
+        $pin connect [dict get $memory_nets [$memory getName]]
+        continue
+    }
+    if {![dict exists $branches [$net getName]]} {
+        dict set branches [$net getName] [branch_leaves $net]
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best $net
+    set best_distance inf
+    foreach leaf [dict get $branches [$net getName]] {
+        set location [driver_location $leaf]
+        if {$location eq ""} continue
+        lassign $location x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+
+    set name [string map {\\ {} . _ [ _ ] _} [$memory getName]]
+    set clock_buffer [odb::dbInst_create $block $buffer_master ${name}_clock]
+    set memory_net [odb::dbNet_create $block ${name}_clock]
+    $memory_net setSigType CLOCK
+    [$clock_buffer findITerm A] connect $best
+    [$clock_buffer findITerm Y] connect $memory_net
+    $pin connect $memory_net
+    $clock_buffer setLocation $pin_x $pin_y
+    $clock_buffer setPlacementStatus PLACED
+    dict set memory_nets [$memory getName] $memory_net
+    puts "cts: [$memory getName] on [$best getName],\
+          [format %.1f [expr {$best_distance / $dbu}]] um from its driver"
+}
+detailed_placement
+
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source flow/test_controls.tcl
+source flow/hold_margins.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set reports $::env(RESULTS_DIR)
+report_clock_skew > $reports/skew.txt
+report_clock_latency > $reports/latency.txt
+report_cts > $reports/cts.txt
+source flow/clock_report.tcl
+puts "cts: before repair, setup [format %.1f [sta::worst_slack -max]] ps,\
+      hold [format %.1f [sta::worst_slack -min]] ps"
+
+# timing repair
+# Hold is repaired before and after setup. The setup repair takes back moves that cost hold
+# slack, and with the memories' wide hold margin still open it took back nearly all of them.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns > $reports/timing.txt
+report_wns >> $reports/timing.txt
+report_worst_slack -max >> $reports/timing.txt
+report_worst_slack -min >> $reports/timing.txt
+report_clock_skew >> $reports/skew.txt
+report_checks -path_delay max -group_path_count 10 -format end > $reports/setup.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/setup.txt
+report_checks -path_delay min -group_path_count 10 -format end > $reports/hold.txt
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $reports/hold.txt
+puts "cts: after repair, setup WNS [format %.1f [sta::worst_slack -max]] ps,\
+      TNS [format %.1f [sta::total_negative_slack -max]] ps,\
+      hold [format %.1f [sta::worst_slack -min]] ps,\
+      hold TNS [format %.1f [sta::total_negative_slack -min]] ps"
+
+source flow/cells.tcl
+write_db $reports/cts.odb
