@@ -1,4 +1,4 @@
-# augite-CFR build: synthesis, floorplan and placement, with the early sign-off checks
+# augite-CFR build: synthesis to a routed layout and its GDS, with the early sign-off checks
 
 include flow/config.mk
 
@@ -7,6 +7,7 @@ BUILD ?= build
 SIGNOFF_SDC_DIR ?= /opt/signoff
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 # stage folders
@@ -18,24 +19,43 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/con
 FLOORPLAN_INPUTS := flow/config.mk flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/pins.tcl flow/pdn.tcl flow/m7_reserve.tcl
 PLACE_INPUTS := flow/config.mk $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/image.tcl
+SCAN_INPUTS := flow/config.mk $(SDC_FILE) flow/libraries.tcl flow/dont_use.tcl flow/scan.tcl flow/scan_stitch.tcl
+CTS_INPUTS := flow/config.mk $(SDC_FILE) flow/libraries.tcl flow/dont_use.tcl flow/test_controls.tcl flow/hold_margins.tcl flow/cts.tcl \
+              flow/clock_report.tcl flow/cells.tcl
+ROUTE_INPUTS := flow/config.mk $(SDC_FILE) flow/libraries.tcl flow/dont_use.tcl flow/test_controls.tcl flow/hold_margins.tcl flow/route.tcl \
+                flow/clock_report.tcl flow/cells.tcl flow/route_image.tcl flow/fast_hold.tcl
+GDS_INPUTS := flow/gds.py
 SYNTH_KEY := $(call hash,$(SYNTH_INPUTS),$(LANES) $(MACROS))
 FLOORPLAN_KEY := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY := $(call hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY) $(PLACE_DENSITY))
+SCAN_KEY := $(call hash,$(SCAN_INPUTS),$(PLACE_KEY))
+CTS_KEY := $(call hash,$(CTS_INPUTS),$(SCAN_KEY) $(HOLD_MARGIN) $(MAX_SKEW))
+ROUTE_KEY := $(call hash,$(ROUTE_INPUTS),$(CTS_KEY))
+GDS_KEY := $(call hash,$(GDS_INPUTS),$(ROUTE_KEY))
 
 STAGES := $(BUILD)/$(DESIGN_NAME)
 SYNTH_DIR := $(STAGES)/synth-$(SYNTH_KEY)
 FLOORPLAN_DIR := $(STAGES)/floorplan-$(FLOORPLAN_KEY)
 PLACE_DIR := $(STAGES)/place-$(PLACE_KEY)
+SCAN_DIR := $(STAGES)/scan-$(SCAN_KEY)
+CTS_DIR := $(STAGES)/cts-$(CTS_KEY)
+ROUTE_DIR := $(STAGES)/route-$(ROUTE_KEY)
+GDS_DIR := $(STAGES)/gds-$(GDS_KEY)
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB := $(PLACE_DIR)/place.odb
 PLACED_DEF := $(PLACE_DIR)/$(DESIGN_NAME).def
+SCAN_DB := $(SCAN_DIR)/scan.odb
+CTS_DB := $(CTS_DIR)/cts.odb
+ROUTE_DB := $(ROUTE_DIR)/route.odb
+ROUTED_DEF := $(ROUTE_DIR)/$(DESIGN_NAME).def
+GDS := $(GDS_DIR)/$(DESIGN_NAME).gds
 
 export THREADS SIGNOFF_SDC_DIR RTL_FILES
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place early check-floorplan bench test
+.PHONY: synth floorplan place scan cts route gds early check-floorplan check-route bench test test-route
 
 synth: $(NETLIST)
 
@@ -43,13 +63,35 @@ floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB)
 
+scan: $(SCAN_DB)
+
+cts: $(CTS_DB)
+
+route: $(ROUTE_DB)
+
+gds: $(GDS)
+
 early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
+check-route: $(ROUTE_DB)
+	$(PYTHON) scripts/check_route.py $(ROUTE_DIR)
+
 bench:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 test: bench synth floorplan place early check-floorplan
+
+test-route: route check-route
+
+# GDS: the routed DEF with the kit's cell layouts
+$(GDS): $(ROUTE_DB) | $(GDS_DIR)
+	DEF_FILE=$(ROUTED_DEF) GDS_FILE=$@ $(PYTHON_EXE) flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(GDS_DIR)/gds.log; rm -f $@; exit 1; }
+	grep -E "^gds:" $(GDS_DIR)/gds.log
+
+$(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR):
+	mkdir -p $@
