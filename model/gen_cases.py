@@ -404,7 +404,7 @@ def pair_symbols(case):
         if len(middle_above) != 9 or [q for q, _ in middle_above[5:]] != [pair, after[0], pair + 1, small[0]]:
             continue
 
-        case.notes.append(f"Lane 0: the first pass holds eight peaks, the pair q = 4094 and 4095 "
+        case.notes.append(f"Lane 0, symbol 0: the first pass holds eight peaks, the pair q = 4094 and 4095 "
                           f"(positions 2047 and 4095) last, with magnitudes squared "
                           f"{last_above[7][1]} and {last_above[6][1]} (attempt {attempt}).")
         case.notes.append(f"Lane 1: the pair q = {pair} and {pair + 1} (positions "
@@ -416,9 +416,31 @@ def pair_symbols(case):
     raise RuntimeError("no pair placement found")
 
 
+def early_pair_symbol(case):
+    """A pair above the clip that enters a list of one peak, and one smaller peak after it.
+
+    The old fifth entry, empty here, moves two places down to the seventh, so
+    the list must end with exactly four peaks.
+    """
+    for attempt in range(200):
+        rng = case.rng
+        cycles = sorted(rng.choice(np.arange(1, 2047), 3, replace=False).tolist())
+        single = (2 * cycles[0] + int(rng.integers(0, 2)), 2800)
+        pair = 2 * cycles[1]
+        after = (2 * cycles[2] + int(rng.integers(0, 2)), 1200)
+        tones, above = impulse_symbol(case, 1, [single, (pair, 1800), (pair + 1, 2200), after])
+        if [q for q, _ in above] != [single[0], pair + 1, pair, after[0]]:
+            continue
+        case.notes.append(f"Lane 0, symbol 1: the pair q = {pair} and {pair + 1} enters a list that "
+                          f"holds only q = {single[0]}, and q = {after[0]} follows, four peaks in "
+                          f"all (attempt {attempt}).")
+        return tones
+    raise RuntimeError("no early pair found")
+
+
 def pairs():
-    case = Case("pairs", "Pairs of one output cycle that enter the peak list at its last "
-                "two places. Profile 2 has a count of 102, whose last group (three tones at "
+    case = Case("pairs", "Pairs of one output cycle above the clip that enter the peak list "
+                "at its last two places, or near its top while it is almost empty. Profile 2 has a count of 102, whose last group (three tones at "
                 "n = 1000) starts at the end of one list row and ends two entries into the "
                 "next, the last row, so the merge drops that row without a group. The other "
                 "tones of profile 2 have n below 1000.", seed=110)
@@ -433,6 +455,7 @@ def pairs():
     last, middle = pair_symbols(case)
     case.add(0, 0, last)
     case.add(1, 2, middle)
+    case.add(0, 1, early_pair_symbol(case))
     return case
 
 
