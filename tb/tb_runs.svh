@@ -182,9 +182,9 @@
 
     // The crafted cases one after another, each symbol checked: the eighth and ninth
     // peaks equal in one cycle, a peak at position 512 with tone 1 reserved, full-scale
-    // spectra, maps that overrun the merge, and pairs of one cycle that enter the list
-    // as its seventh and eighth peaks. The cases put these on both lanes, so lane 0
-    // takes the symbols of both.
+    // spectra, maps that overrun the merge, and pairs of one cycle that enter the peak
+    // list at its last places or near its top. The cases put these on both lanes, so
+    // lane 0 takes the symbols of both.
     task automatic run_crafted();
         string folders [] = '{"tests/cases/peaks", "tests/cases/saturation", "tests/cases/overrun",
                               "tests/cases/pairs"};
