@@ -52,7 +52,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 21,
+    "seconds": 22,
     "plusargs": [
       "+TEST=workload",
       "+TEST=back_to_back",
