@@ -134,6 +134,36 @@ foreach {pin net} $memory_clocks {
 }
 detailed_placement
 
+# port buffers
+# The placement's repair took the buffers off a few inputs, where sign-off wants one at every
+# port. They are put back, and the later repairs keep them.
+set_opt_config -keep_port_buffers 1
+set port_buffers 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$term getName] in {clk ring_clk}} continue
+    set pins [$net getITerms]
+    if {[$term getIoType] eq "INPUT"} {
+        if {[llength $pins] == 0} continue
+        set buffered [expr {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]}]
+    } else {
+        set buffered 0
+        foreach pin $pins {
+            if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+                set buffered 1
+            }
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name port_buffer -net_name port_net
+        incr port_buffers
+    }
+}
+detailed_placement
+puts "cts: $port_buffers ports given their buffer back"
+
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -16,6 +16,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/dont_use.tcl
 set_max_fanout 24 [current_design]
+set_opt_config -keep_port_buffers 1
 set stage route
 set reports $::env(RESULTS_DIR)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
