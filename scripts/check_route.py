@@ -29,8 +29,14 @@ def main():
         failures.append(f"{unrouted} unrouted nets, such as {text.splitlines()[1]}")
 
     # router violations
+    # A clean checker leaves an empty report, so the count that the stage printed must agree.
     text = read(folder / "drc.rpt")
     violations = len(re.findall(r"^\s*violation type:", text, re.MULTILINE))
+    found = re.search(r"^route: (\d+) router violations with the fill", read(folder / "route.log"), re.MULTILINE)
+    if not found:
+        raise SystemExit("check_route: route.log has no count of router violations")
+    if int(found.group(1)) != violations:
+        raise SystemExit(f"check_route: drc.rpt lists {violations} violations, route.log counts {found.group(1)}")
     if violations:
         failures.append(f"{violations} router violations")
 
