@@ -55,7 +55,7 @@ export THREADS SIGNOFF_SDC_DIR RTL_FILES
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place scan cts route gds early check-floorplan check-route bench test test-route
+.PHONY: synth floorplan place scan cts route gds final early check-floorplan check-route model-test bench test test-route signoff
 
 synth: $(NETLIST)
 
@@ -80,12 +80,28 @@ check-floorplan: $(PLACE_DB)
 check-route: $(ROUTE_DB)
 	$(PYTHON) scripts/check_route.py $(ROUTE_DIR)
 
-bench:
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+model-test:
+	$(MAKE) -C model model-test
 
-test: bench synth floorplan place early check-floorplan
+bench:
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+
+test: model-test bench synth floorplan place check-floorplan test-route final early
 
 test-route: route check-route
+
+# final views under the fixed names that the sign-off configuration reads
+FINAL_DIR := $(STAGES)/final
+
+final: $(GDS)
+	mkdir -p $(FINAL_DIR)
+	cp $(NETLIST) $(FINAL_DIR)/$(DESIGN_NAME)_synth.v
+	cp $(ROUTED_DEF) $(FINAL_DIR)/$(DESIGN_NAME).def
+	cp $(GDS) $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+# the whole sign-off run; it needs about 36 GB, so it runs alone with four jobs
+signoff: final
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out $(BUILD)/signoff/full
 
 # GDS: the routed DEF with the kit's cell layouts
 $(GDS): $(ROUTE_DB) | $(GDS_DIR)

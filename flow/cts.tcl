@@ -120,7 +120,7 @@ foreach {pin net} $memory_clocks {
     }
 
     set name [string map {\\ {} . _ [ _ ] _} [$memory getName]]
-    set clock_buffer [odb::dbInst_create $block $buffer_master ${name}_clock]
+    set clock_buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
     set memory_net [odb::dbNet_create $block ${name}_clock]
     $memory_net setSigType CLOCK
     [$clock_buffer findITerm A] connect $best

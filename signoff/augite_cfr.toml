@@ -40,3 +40,45 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 workload = "TEST=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the flow's final outputs under fixed names (make final)
+[files]
+synth = "build/augite_cfr/final/augite_cfr_synth.v"
+def = "build/augite_cfr/final/augite_cfr.def"
+gds = "build/augite_cfr/final/augite_cfr.gds"
+
+# scan is stitched after placement; the RTL has the ports with the outputs tied low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
+
+# crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_status_cdc.request", "u_status_cdc.acknowledge", "u_table_cdc.request", "u_table_cdc.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration, status and table transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.hold", "u_status_cdc.hold", "u_table_cdc.hold"]
+gated_by = ["u_config_cdc.u_request_sync", "u_status_cdc.u_request_sync", "u_table_cdc.u_request_sync"]
+reason = "held data, stable while its request is high, taken only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset_seen", "u_ring_reset_seen"]
+reason = "each domain watches the other domain's reset pin through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizer of each domain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where the core chain passes to the ring-domain flops at its tail"
