@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one build of the block at the slow corner. Synthesis figures are
-synthesis's own estimate with wires by fan-out; placement figures are with
-ideal clocks. Overflow and router DRC need a global and a detailed route, which
-these runs did not reach (n/a).
+synthesis's own estimate with wires by fan-out, placement figures are with
+ideal clocks, and routed figures are from extracted wires with the clock
+trees, with hold at the fast corner. Overflow is the last global route's, in
+tracks, and DRC the router's own count.
 
 =====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
 run    commit   stage        LANES  cells    area um2    WNS ps   TNS   hold    overflow  DRC
@@ -12,11 +13,13 @@ run    commit   stage        LANES  cells    area um2    WNS ps   TNS   hold    
 r01    64decad  synthesis    2      193,441  62,681      -56      n/a   n/a     n/a       n/a
 r01    64decad  synthesis    1      97,432   32,044      -53      n/a   n/a     n/a       n/a
 r02    e95a170  placement    1      101,904  52,025      +37.4    0     +23.4   n/a       n/a
+r03    00dc405  route, GDS   1      116,320  52,025      +10.5    0     +5.5    1         0
 =====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
 for placement. The synthesis WNS is the clock miss that synthesis estimates
 for the finished layout, before any repair.
 
-Records: r01 is "First synthesis" (cell count and the number of lanes) and
-r02 is "Placement of the one-lane block" (floorplan and placed timing).
+Records: r01 is "First synthesis" (cell count and the number of lanes), r02
+is "Placement of the one-lane block" (floorplan and placed timing) and r03 is
+"First route" (scan, clock trees, routing and GDS).
