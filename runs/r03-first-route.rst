@@ -1,7 +1,11 @@
 First route
 ===========
 
-Commit 00dc405, ``make route`` and ``make gds`` with 8 threads: the placed
+Commit 00dc405, ``make route`` and ``make gds`` with 8 threads, and again at
+commit e2f9ee9, where the memories' clock buffers got names of their own
+(the netlist could not hold a buffer and a net of one name). Both builds gave
+the figures below to the last digit. The build of e2f9ee9 is the one that
+went to sign-off: the placed
 block of the placement record with scan chains stitched by location, clock
 trees, timing repair, global and detailed routing on M2 to M7 with every third
 M7 track kept free, fill, and the GDS merge. Timing is from the router's own

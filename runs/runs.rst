@@ -13,7 +13,7 @@ run    commit   stage        LANES  cells    area um2    WNS ps   TNS   hold    
 r01    64decad  synthesis    2      193,441  62,681      -56      n/a   n/a     n/a       n/a
 r01    64decad  synthesis    1      97,432   32,044      -53      n/a   n/a     n/a       n/a
 r02    e95a170  placement    1      101,904  52,025      +37.4    0     +23.4   n/a       n/a
-r03    00dc405  route, GDS   1      116,320  52,025      +10.5    0     +5.5    1         0
+r03    e2f9ee9  route, GDS   1      116,320  52,025      +10.5    0     +5.5    1         0
 =====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
