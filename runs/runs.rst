@@ -14,6 +14,7 @@ r01    64decad  synthesis    2      193,441  62,681      -56      n/a   n/a     
 r01    64decad  synthesis    1      97,432   32,044      -53      n/a   n/a     n/a       n/a
 r02    e95a170  placement    1      101,904  52,025      +37.4    0     +23.4   n/a       n/a
 r03    e2f9ee9  route, GDS   1      116,320  52,025      +10.5    0     +5.5    1         0
+r04    e2f9ee9  sign-off     1      116,320  52,025      -393     n/a   -252    n/a       n/a
 =====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -21,5 +22,8 @@ for placement. The synthesis WNS is the clock miss that synthesis estimates
 for the finished layout, before any repair.
 
 Records: r01 is "First synthesis" (cell count and the number of lanes), r02
-is "Placement of the one-lane block" (floorplan and placed timing) and r03 is
-"First route" (scan, clock trees, routing and GDS).
+is "Placement of the one-lane block" (floorplan and placed timing), r03 is
+"First route" (scan, clock trees, routing and GDS) and r04 is "First sign-off
+run". The r04 figures are the sign-off command's worst setup (a scan lockup
+path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
+corners; every functional path else meets.
