@@ -25,6 +25,8 @@ bench          pass
 electrical     pass
 parasitics     pass
 corners        pass
+coverage       pass
+power          pass    macro power from the limits only, so an estimate
 antenna        n/a     the kit has no antenna rules
 slack          open    12 of 45 items miss, every one listed as pending
 crossings      fail    3 of 6 items miss, listed as pending
@@ -56,5 +58,4 @@ from the reset synchronizer, whose output asserts asynchronously. The reset
 scheme wants the raw reset to reach only synchronizer chains.
 
 Not finished when this record was written: routing, drc, clocks, gatesim,
-power, ir, coverage, mutants, goals and the others after them. They are not
-claimed here.
+ir, mutants, goals and the others after them. They are not claimed here.
