@@ -5,6 +5,7 @@ GATESIM_THREADS ?= 4
 GATESIM_SEED ?= 1
 GATESIM_NETLIST := $(ROUTE_DIR)/$(DESIGN_NAME).v
 GATESIM_BROKEN := $(GATESIM_DIR)/broken/$(DESIGN_NAME).v
+GATESIM_BROKEN_CHAIN := 5
 
 # kit cell models, RVT only in the kit
 GATESIM_KIT := $(PLATFORM_DIR)/verilog/stdcell
@@ -32,7 +33,7 @@ $(GATESIM_DIR)/scan_chains.svh: $(ROUTE_DB) scripts/gate_sim.py
 
 $(GATESIM_BROKEN): $(ROUTE_DB) scripts/gate_sim.py
 	mkdir -p $(dir $@)
-	$(PYTHON) scripts/gate_sim.py broken $(GATESIM_NETLIST) $(SCAN_DIR)/chains.tsv $@
+	$(PYTHON) scripts/gate_sim.py broken --chain $(GATESIM_BROKEN_CHAIN) $(GATESIM_NETLIST) $(SCAN_DIR)/chains.tsv $@
 
 # scan shift through every chain
 scan-shift: $(GATESIM_DIR)/cells.f $(GATESIM_DIR)/scan_chains.svh
@@ -53,13 +54,13 @@ reset-x: $(GATESIM_DIR)/cells.f
 	grep -q "RESET X PASS" $(GATESIM_DIR)/reset_x.log && [ $$status -eq 0 ]
 
 # Both runs here must fail: the scan shift on a netlist with one flop bypassed,
-# the reset test with the resets never asserted.
+# in that chain alone, and the reset test with the resets never asserted.
 gate-sim-probe: $(GATESIM_DIR)/cells.f $(GATESIM_DIR)/scan_chains.svh $(GATESIM_BROKEN)
 	@$(GATESIM_RUN) -f $(GATESIM_DIR)/cells.f $(GATESIM_BROKEN) +incdir+$(GATESIM_DIR) \
 	    tests/gate/scan_shift_tb.sv --top scan_shift_tb > $(GATESIM_DIR)/probe_scan_shift.log 2>&1; status=$$?; \
 	sed -n '/^chain/,/SCAN SHIFT/p' $(GATESIM_DIR)/probe_scan_shift.log; \
 	echo "probe scan-shift: exit $$status"; \
-	grep -q "SCAN SHIFT FAIL" $(GATESIM_DIR)/probe_scan_shift.log && [ $$status -ne 0 ]
+	grep -q "SCAN SHIFT FAIL: chains $(GATESIM_BROKEN_CHAIN)$$" $(GATESIM_DIR)/probe_scan_shift.log && [ $$status -ne 0 ]
 	@$(GATESIM_RUN) -f $(GATESIM_DIR)/cells.f $(GATESIM_NETLIST) +no_reset \
 	    tests/gate/reset_x_tb.sv --top reset_x_tb > $(GATESIM_DIR)/probe_reset_x.log 2>&1; status=$$?; \
 	sed -n '/^outputs/,/RESET X/p' $(GATESIM_DIR)/probe_reset_x.log; \
