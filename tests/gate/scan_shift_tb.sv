@@ -56,36 +56,26 @@ module scan_shift_tb;
         .scan_out       (scan_out)
     );
 
-    // stimulus, a flush then random bits
     logic [CHAINS-1:0] stimulus [SHIFT_CYCLES];
+    int flush_mismatches [CHAINS] = '{default: 0};
+    int random_mismatches [CHAINS] = '{default: 0};
+    int unknown_bits [CHAINS] = '{default: 0};
+    int checked_bits [CHAINS] = '{default: 0};
+    int power_up_unknown [CHAINS] = '{default: 0};
 
     initial begin
+        string failed;
+        failed = "";
+
+        // stimulus, a flush then random bits
         for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
             if (cycle < FLUSH_CYCLES)
                 stimulus[cycle] = {CHAINS{cycle[1]}};
             else
                 stimulus[cycle] = CHAINS'($urandom);
         end
-    end
 
-    // shift and compare
-    int flush_mismatches [CHAINS];
-    int random_mismatches [CHAINS];
-    int unknown_bits [CHAINS];
-    int checked_bits [CHAINS];
-    int power_up_unknown [CHAINS];
-
-    initial begin
-        int failures;
-        failures = 0;
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            flush_mismatches[chain] = 0;
-            random_mismatches[chain] = 0;
-            unknown_bits[chain] = 0;
-            checked_bits[chain] = 0;
-            power_up_unknown[chain] = 0;
-        end
-
+        // shift and compare
         for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
             scan_in[CHAINS-1:0] = stimulus[cycle];
             @(posedge clk);
@@ -117,11 +107,11 @@ module scan_shift_tb;
             $display("%5d  %6d  %10d  %7d  %16d  %17d  %7d", chain, CHAIN_LENGTH[chain], power_up_unknown[chain],
                      checked_bits[chain], flush_mismatches[chain], random_mismatches[chain], unknown_bits[chain]);
             if (flush_mismatches[chain] + random_mismatches[chain] + unknown_bits[chain] > 0)
-                failures++;
+                failed = {failed, $sformatf(" %0d", chain)};
         end
 
-        if (failures > 0)
-            $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
+        if (failed != "")
+            $error("SCAN SHIFT FAIL: chains%s", failed);
         else
             $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", CHAINS, SHIFT_CYCLES);
         $finish;
