@@ -13,9 +13,9 @@ from check_floorplan import UTILIZATION_MAX  # noqa: E402
 SLVT_MAX = 0.25
 RESERVED_EVERY = 3
 
-# The port budgets take every register of a port as clocked by one ideal edge, and the 21 ps of
-# setup uncertainty is the only allowance for the spread between them. A wider spread spends
-# time that belongs to the mapper, the inserter or the ring on the other side of the port.
+# The chip balances its clock to one arrival at our port registers, and the 21 ps of setup
+# uncertainty in the port budgets is the only allowance for a spread between them. A wider
+# spread spends time of the mapper, the inserter or the ring on the other side of the port.
 PORT_SPREAD_MAX = 21.0
 
 # The ring node's line covers every flop of the node, which holds the ring port registers, so
