@@ -54,8 +54,10 @@ GDS := $(GDS_DIR)/$(DESIGN_NAME).gds
 export THREADS SIGNOFF_SDC_DIR RTL_FILES
 
 include tools/tools.mk
+include tools/gatesim.mk
 
-.PHONY: synth floorplan place scan cts route gds final early check-floorplan check-route model-test bench test test-route signoff
+.PHONY: synth floorplan place scan cts route gds final early check-floorplan check-route model-test bench test test-route \
+        unit-targets bumps signoff
 
 synth: $(NETLIST)
 
@@ -79,6 +81,10 @@ check-floorplan: $(PLACE_DB)
 
 check-route: $(ROUTE_DB)
 	$(PYTHON) scripts/check_route.py $(ROUTE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py $(ROUTE_DIR)
+
+unit-targets:
+	$(MAKE) -C tests/unit/targets
 
 model-test:
 	$(MAKE) -C model model-test
@@ -86,7 +92,7 @@ model-test:
 bench:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-test: model-test bench synth floorplan place check-floorplan test-route final early
+test: model-test unit-targets bench synth floorplan place check-floorplan test-route gate-sim final early
 
 test-route: route check-route
 
@@ -99,9 +105,17 @@ final: $(GDS)
 	cp $(ROUTED_DEF) $(FINAL_DIR)/$(DESIGN_NAME).def
 	cp $(GDS) $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-# the whole sign-off run; it needs about 36 GB, so it runs alone with four jobs
-signoff: final
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out $(BUILD)/signoff/full
+# bump feed points for the IR-drop check, from the routed grid
+bumps: final
+	$(PYTHON) scripts/bump_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def signoff/$(DESIGN_NAME).bumps.toml
+
+# The whole sign-off run needs about 36 GB, so it runs alone with four jobs. Our own checks
+# run first, and a miss in either fails the target once both have run.
+signoff: final bumps
+	status=0; \
+	$(MAKE) check-route gate-sim || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
 
 # GDS: the routed DEF with the kit's cell layouts
 $(GDS): $(ROUTE_DB) | $(GDS_DIR)

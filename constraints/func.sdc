@@ -51,15 +51,18 @@ set_output_delay {*}$core -min 0 $cp_outputs
 
 # scan ports
 # The chains are idle in this mode. Their ends get the mapper's budget so that the paths
-# through them stay timed.
+# through them stay timed. Chain 11 ends on the ring node's flops, so its output belongs to
+# ring_clk and gets the ring's budget.
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core -max 280 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 280 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 280 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
 
 # register ring, south edge
 set ring_inputs [get_ports {ring_in_valid ring_in_start ring_in_data*}]
-set ring_outputs [get_ports {ring_out_valid ring_out_start ring_out_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_start ring_out_data* scan_out[11]}]
 set_input_delay {*}$ring -max 3200 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 3200 $ring_outputs
@@ -102,3 +105,12 @@ set_max_delay 709 -ignore_clock_latency -from [get_cells {u_status_cdc.request*}
 set_false_path -hold -from [get_cells {u_status_cdc.request*}] -to [get_cells {u_status_cdc.u_request_sync.meta*}]
 set_max_delay 709 -ignore_clock_latency -from [get_cells {u_status_cdc.acknowledge*}] -to [get_cells {u_status_cdc.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [get_cells {u_status_cdc.acknowledge*}] -to [get_cells {u_status_cdc.u_acknowledge_sync.meta*}]
+
+# scan lockup latch
+# The latch exists from scan stitching on and only feeds the scan input of the first ring
+# flop of chain 11, which scan_en = 0 deselects in this mode. Its path into ring_clk is cut
+# here and timed in shift.
+set lockup [get_cells -quiet scan_lockup]
+if {[llength $lockup] > 0} {
+    set_false_path -through [get_pins scan_lockup/Q]
+}

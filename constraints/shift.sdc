@@ -36,12 +36,14 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # tester ports
-# Every port has 2.0 ns each way. The ring ports and the ring reset belong to ring_clk, all
-# others to clk.
+# Every port has 2.0 ns each way. The ring ports, the ring reset and the tail of chain 11,
+# which ends on the ring node's flops, belong to ring_clk, all others to clk.
 set ring_inputs [get_ports {ring_in_valid ring_in_start ring_in_data* ring_rst_n}]
-set ring_outputs [get_ports {ring_out_valid ring_out_start ring_out_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_start ring_out_data* scan_out[11]}]
 set core_inputs [get_ports {map_valid* map_data_i* map_data_q* map_index* map_start* map_profile* scan_in* rst_n}]
-set core_outputs [get_ports {map_ready* cp_valid* cp_start* cp_data_i* cp_data_q* cp_index* scan_out*}]
+set core_outputs [get_ports {map_ready* cp_valid* cp_start* cp_data_i* cp_data_q* cp_index*
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                             scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs
@@ -50,3 +52,19 @@ set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# resets
+# The tester holds both resets high while the chains shift, so their hold and removal checks
+# are cut as in func. Setup and recovery keep the 2.0 ns budget.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# crossings between clk and ring_clk
+# Every flop takes its scan input in this mode, so the functional crossings carry no data.
+# Their hold checks are cut as in func, because the small ring_clk tree reaches its flops
+# about 250 ps ahead of the clk tree. Setup stays timed on the 10 ns clocks.
+set_false_path -hold -from [get_cells {u_config_cdc.hold* u_table_cdc.hold*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_status_cdc.hold*}] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells {u_config_cdc.request* u_table_cdc.request* u_status_cdc.request*}] \
+    -to [get_cells {u_config_cdc.u_request_sync.meta* u_table_cdc.u_request_sync.meta* u_status_cdc.u_request_sync.meta*}]
+set_false_path -hold -from [get_cells {u_config_cdc.acknowledge* u_table_cdc.acknowledge* u_status_cdc.acknowledge*}] \
+    -to [get_cells {u_config_cdc.u_acknowledge_sync.meta* u_table_cdc.u_acknowledge_sync.meta* u_status_cdc.u_acknowledge_sync.meta*}]

@@ -14,9 +14,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    set cell_area [expr {$cell_area + $area}]
     set name [$master getName]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    if {[regexp {^(FILLER|DECAP)} $name]} continue
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match TAPCELL* $name]} continue
     incr cells
     if {[string match *_SL $name]} {
         incr slvt

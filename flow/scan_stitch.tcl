@@ -181,6 +181,12 @@ for {set i 0} {$i < $chains} {incr i} {
 }
 set ports [lsort -integer -index 1 $ports]
 
+# The ring chain always ends on the last port, so that the constraints can time its tail
+# against ring_clk by name. The other strips take the remaining ports west to east.
+set ring_port [expr {$chains - 1}]
+set ring_entry [lsearch -index 0 -inline $ports $ring_port]
+set ports [linsert [lsearch -index 0 -all -inline -not $ports $ring_port] $ring_chain $ring_entry]
+
 proc output_net {inst pin} {
     global block
     set term [$inst findITerm $pin]

@@ -45,6 +45,7 @@ module augite_cfr #(
     assign scan_out = '0;
 
     // resets
+    logic core_reset_sync;
     logic core_reset;
     logic ring_reset;
     logic core_in_reset;
@@ -54,8 +55,14 @@ module augite_cfr #(
         .clk        (clk),
         .reset_n_in (rst_n),
         .test_mode  (scan_mode),
-        .reset_out  (core_reset)
+        .reset_out  (core_reset_sync)
     );
+
+    // The core logic and its clock gates take the reset one edge after the
+    // synchronizer. The asynchronous assertion then reaches flops only, never a
+    // clock gate's enable, and a gate opens one cycle into the reset.
+    always_ff @(posedge clk)
+        core_reset <= core_reset_sync;
 
     reset_sync u_ring_reset_sync (
         .clk        (ring_clk),
@@ -231,12 +238,12 @@ module augite_cfr #(
     logic [LANES-1:0]       map_tone_valid;
     logic [11:0]            map_tone;
 
-    // The ready flop only clears at the next clock edge, so a tone offered in the
-    // cycle that reset begins would be taken and then lost. We hold the port low
+    // The ready flop clears only on the second clock edge of a reset, so a tone
+    // offered in between would be taken and then lost. We hold the port low
     // from the moment the synchronizer asserts.
     logic [LANES-1:0] lane_ready;
 
-    assign map_ready = lane_ready & {LANES{!core_reset}};
+    assign map_ready = lane_ready & {LANES{!core_reset_sync}};
 
     for (genvar L = 0; L < LANES; L++) begin : gen_lane
         cfr_lane #(

@@ -1,5 +1,5 @@
 # augite-CFR, flat, one lane
-include = "signoff/augite_cfr.limits.toml"
+include = ["signoff/augite_cfr.limits.toml", "signoff/augite_cfr.bumps.toml"]
 design = "design.json"
 
 [[mode]]
@@ -67,16 +67,10 @@ gated_by = ["u_config_cdc.u_request_sync", "u_status_cdc.u_request_sync", "u_tab
 reason = "held data, stable while its request is high, taken only after the synchronized request"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_core_reset_seen", "u_ring_reset_seen"]
-reason = "each domain watches the other domain's reset pin through its own synchronizer"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the reset synchronizer of each domain"
+reason = "asynchronous assertion, release through the reset synchronizer of each domain; each domain also watches the other's reset pin through a two-flop synchronizer"
 
 [[allow]]
 what = "latch"
