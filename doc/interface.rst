@@ -539,7 +539,10 @@ the configuration handshake to idle before the core comes out of reset:
   resend.
 
 The core side needs far less (two ``clk`` edges in its reset synchronizer,
-one for the clock gates to open and one synchronous reset edge, about 3 ns).
+one into the registered copy that the core logic uses, one for the clock gates
+to open and one synchronous reset edge, about 3.5 ns). ``map_ready`` falls as
+soon as ``rst_n`` does, while ``cp_valid`` and ``cp_start`` fall on the second
+``clk`` edge of the reset.
 ``ring_rst_n`` alone needs 4 ``ring_clk`` cycles (one to sample, two in the
 synchronizer, one synchronous reset edge) and the core's two-flop view of it
 fits inside them.

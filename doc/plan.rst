@@ -292,8 +292,11 @@ Scan
 
 Scan shift runs at 100 MHz, both clocks at 10 ns and in phase. The flops are
 stitched by placement into 12 chains within 5% of each other. The ring
-domain's flops form the tail of one chain, behind a lockup latch, so that the
-crossing from ``clk`` to ``ring_clk`` flops shifts safely. ASAP7's scan flops
+domain's flops form the tail of chain 11, behind a lockup latch, so that the
+crossing from ``clk`` to ``ring_clk`` flops shifts safely. Because that chain
+ends on a ``ring_clk`` flop, ``scan_out[11]`` is timed against ``ring_clk`` in
+both modes. The stitcher keeps the ring flops on chain 11 whatever the pin
+order, and no chain ends on a synchronizer's first stage. ASAP7's scan flops
 have no reset pin, which is why the RTL uses synchronous resets everywhere
 except in the reset synchronizers. With ``scan_mode`` high, those pass the
 reset pins straight through.
@@ -307,7 +310,11 @@ Pipelines, delay lines and the crossings' held data carry no reset. Each
 domain sees the other's reset through a ``sync_bit``, which is how the ring
 side knows to refuse table writes and resend the configuration after a core
 reset. Clock gates pass the clock while their domain is in reset, so every
-synchronous reset reaches its flops. The minimum reset length of 6
+synchronous reset reaches its flops. In the core, the logic and its clock
+gates take the reset from a flop after the synchronizer, so that the
+asynchronous assertion of ``rst_n`` reaches flops only and never a gate's
+enable. Only ``map_ready`` is gated by the synchronizer's output directly,
+because it must fall at once. The minimum reset length of 6
 ``ring_clk`` cycles (48 ns) is derived in the interface description.
 
 Floorplan
@@ -363,15 +370,22 @@ to 1, wide east to west. The memory sizes are from their LEF:
      - 16,910.608
 
 The floorplan script adds up the LEF sizes of the synthesized netlist at
-``LANES = 1``: 15,487.1 um2 of standard cells and 16,910.6 um2 of memories,
-32,397.7 um2 in all. At 62% the core needs 32,397.7 / 0.62 = 52,254 um2, and
-at 1.3 to 1 that is sqrt(52,254 / 1.3) = 200.5 um high. The height is rounded
+``LANES = 1``: 15,580.2 um2 of standard cells and 16,910.6 um2 of memories,
+32,490.8 um2 in all (the netlist of the RTL freeze). At 62% the core needs
+32,490.8 / 0.62 = 52,405 um2, and at 1.3 to 1 that is sqrt(52,405 / 1.3) =
+200.8 um high. The height is rounded
 up to an even number of 0.27 um rows (744), and then by two rows at a time
 until the core's top edge lies on the M4 track grid of 0.048 um, because the
 north row's memories hang from that edge and their pins must land on tracks.
 That gives 748 rows, 201.960 um, and a width of 4,862 sites of 0.054 um,
 262.548 um. With a 1.08 um margin on every side the die is 264.708 x 204.120
-um. The rounding leaves the starting utilization at 61.1%.
+um. The rounding leaves the starting utilization at 61.3%.
+
+This outline was frozen at RTL freeze and is set in the flow's floorplan
+settings (``CORE_WIDTH`` and ``CORE_HEIGHT``). The floorplan script still
+derives the outline from the netlist and prints it, so that a drift of the
+synthesized area shows in its log, but it builds the frozen one, and the
+floorplan check fails on any other.
 
 **North row.** The eight frame-buffer macros stand along the north edge from
 the west corner in four face-to-face pairs (MY and R0), one pair for each
@@ -442,6 +456,12 @@ M1 and M2 carry the standard-cell rails. M5 straps run north to south over the
 macro rows and join the macros' M4 supply pins, M6 straps run east to west,
 and M8 and M9 form the top mesh. The block is fed at the chip's flip-chip
 bumps, one 16 um VDD pad and one VSS pad in every 50 x 50 um of the block.
+For the IR-drop analysis we lay 50 um tiles over the die, centred (five by
+four on 264.7 x 204.1 um), and put the VDD pad in the south-west quarter of
+each tile and the VSS pad in the north-east quarter. Each pad feeds the M9
+straps of its net that run under it, at points 4 um apart along the pad, which
+gives 20 pads and 140 feed points a rail. ``scripts/bump_sources.py`` writes
+them from the routed DEF into the sign-off configuration.
 
 The static IR-drop limit is 3% per rail, 18.9 mV at 0.63 V. The block is
 flat, so the whole 3% belongs to it, from the bumps to the cell pins. The

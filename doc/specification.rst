@@ -351,3 +351,15 @@ ring write during a symbol                        applies from the next ``map_st
 a third symbol while both slots are busy          ``map_ready`` low until a slot is free
 merge and updater on the value macro              never in the same cycle: the updater runs in the gap
 ================================================  ===================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README, together with
+the outline. The die is 264.708 x 204.120 um with a core of 262.548 x 201.960
+um (748 rows by 4,862 sites, 1.3 to 1). It comes from 62% utilization of the
+synthesized cell and memory area of the frozen RTL (15,580.2 um2 of cells and
+16,910.6 um2 of memories), rounded to whole rows and to the M4 track grid, as
+derived in the implementation plan, section Floorplan. From here on, a change
+to the RTL needs a reason from a report, a review or a failing test, and the
+late change is made as an ECO on the frozen database.

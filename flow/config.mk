@@ -12,6 +12,10 @@ export SDC_FILE = constraints/func.sdc
 # floorplan
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 1.3
+
+# Outline, frozen at RTL freeze from the synthesized area of that day (see the plan)
+export CORE_WIDTH = 262.548
+export CORE_HEIGHT = 201.960
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 16.6
 

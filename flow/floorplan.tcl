@@ -54,6 +54,16 @@ set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+puts "floorplan: derived core [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# frozen outline
+# The outline stays as it was fixed at RTL freeze. The derived one above is only printed, so
+# that a drift of the synthesized area shows in the log.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
 puts "floorplan: standard cells [format %.1f $cell_area] um2 + memories [format %.1f $macro_area] um2\
       = [format %.1f [expr {$cell_area + $macro_area}]] um2"
 puts "floorplan: at [expr {round($utilization * 100)}]% the core needs [format %.1f $core_area] um2;\

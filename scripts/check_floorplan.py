@@ -156,6 +156,9 @@ def main():
     aspect = float(setting("CORE_ASPECT_RATIO"))
     check("outline", abs(core_width / core_height - aspect) < TOLERANCE,
           "core %.2f x %.2f um, %.3f to 1" % (core_width, core_height, core_width / core_height))
+    frozen = (float(setting("CORE_WIDTH")), float(setting("CORE_HEIGHT")))
+    check("frozen outline", abs(core_width - frozen[0]) < 1e-3 and abs(core_height - frozen[1]) < 1e-3,
+          "core %.3f x %.3f um against the frozen %.3f x %.3f um" % (core_width, core_height, *frozen))
     macros = {}
     cells = []
     cell_area = 0.0
