@@ -46,7 +46,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
-synthesize
+# The stages and hints guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out/hints
+write_hints $out/hints
 
 report_results
 report_results > $out/results.txt

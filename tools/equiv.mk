@@ -1,0 +1,27 @@
+# Equivalence of the routed netlist to the RTL
+
+ROUTED_NETLIST := $(ROUTE_DIR)/$(DESIGN_NAME).v
+SYNTH_HINTS := $(SYNTH_DIR)/hints
+EQUIV_DIR := $(ROUTE_DIR)/equiv
+EQUIV_PROBE_DIR := $(ROUTE_DIR)/equiv-probe
+EQUIV_RUN = PYTHON=$(PYTHON) tools/equiv.sh
+
+.PHONY: equiv equiv-probe
+
+equiv: $(ROUTE_DB)
+	$(EQUIV_RUN) $(ROUTED_NETLIST) $(SYNTH_HINTS) $(EQUIV_DIR)
+
+# The probe runs the same proof on a netlist with one OA22 turned into an AO22 and passes only
+# on a counterexample. The gate is the first whose fan-out reaches a port or a memory pin
+# without passing a register.
+PROBE_CELL ?= OA22x2_ASAP7_75t_R
+PROBE_TO ?= AO22x2_ASAP7_75t_R
+
+equiv-probe: $(ROUTE_DB)
+	$(PYTHON) scripts/swap_cell.py $(ROUTED_NETLIST) $(EQUIV_PROBE_DIR).v --cell $(PROBE_CELL) --to $(PROBE_TO)
+	status=0; $(EQUIV_RUN) $(EQUIV_PROBE_DIR).v $(SYNTH_HINTS) $(EQUIV_PROBE_DIR) || status=$$?; \
+	if [ $$status -eq 1 ] && [ -s $(EQUIV_PROBE_DIR)/difference.vcd ]; then \
+	    echo "equiv-probe: the changed gate was found, with a counterexample in difference.vcd"; \
+	else \
+	    echo "equiv-probe: expected a difference (exit 1), got exit $$status"; exit 1; \
+	fi

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Equivalence of a routed netlist to the RTL: usage equiv.sh NETLIST HINTS_DIR WORK_DIR
+set -euo pipefail
+
+[ -f "$2/hints.lec" ] || { echo "equiv: no hints in $2; synthesis must write them"; exit 5; }
+netlist=$(realpath "$1")
+hints=$(realpath "$2")
+work=$3
+python=${PYTHON:-python3}
+library_dir=$PLATFORM_DIR/lib/NLDM
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with every input one level below.
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(realpath "$work")
+
+# libraries, as synthesis reads them
+libraries=()
+for vt in RVT LVT SLVT; do
+    for group in AO INVBUF OA SIMPLE SEQ; do
+        libraries+=("$(ls "$library_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_* | head -1)")
+    done
+done
+for macro in $MACROS; do
+    libraries+=("$library_dir/$macro.lib")
+done
+library_flags=()
+for library in "${libraries[@]}"; do
+    library_flags+=(--lib "$library")
+done
+
+# reference
+# The RTL ties scan_out low and the chains drive it only after stitching, so the port is
+# compared on neither side.
+gatesyn ref --top "$DESIGN_NAME" -G LANES="$LANES" --threads "$THREADS" \
+    "${library_flags[@]}" --remove-port scan_out \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 \
+    || { tail -20 "$work/ref.log"; exit 5; }
+
+# netlist without the scan outputs
+"$python" scripts/drop_ports.py "$netlist" "$work/in/net.v" --top "$DESIGN_NAME" --port scan_out
+
+# hints of the same synthesis run, linked rather than copied where the file system allows
+cp -rl "$hints" "$work/in/hints" 2>/dev/null || cp -r "$hints" "$work/in/hints"
+
+# job
+quoted=$(printf "'%s', " "${libraries[@]}")
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$DESIGN_NAME'
+verilog_design2_top: '$DESIGN_NAME'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk']
+clock_gates: as_enables
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+hints: ['in/hints']
+threads: $THREADS
+budget_wall_s: ${EQUIV_BUDGET:-900}
+report_json: report.json
+log_file: eqcheck.log
+trace_vcd: difference.vcd
+EOF
+if [ -n "${EQUIV_RESET:-}" ]; then
+    echo "reset: {$EQUIV_RESET}" >> "$work/job.yaml"
+    echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}" >> "$work/job.yaml"
+fi
+
+# proof
+cd "$work"
+start=$SECONDS
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -E "Verdict|differences? found" run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || tail -20 run.log
+echo "equiv: exit $status after $((SECONDS - start)) s in $work"
+exit $status
