@@ -1,0 +1,38 @@
+# Hand-off views of the routed block for chip integration
+
+HANDOFF_DIR := $(STAGES)/handoff
+HANDOFF_RUN := $(HANDOFF_DIR)/run
+HANDOFF_CORNERS := ss ff tt
+HANDOFF_SDC := $(HANDOFF_RUN)/func_undriven.sdc
+HANDOFF_BLOCK := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.v _nominal.spef .sdc .lef)
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_BLOCK) $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+
+# netlist, parasitics, constraints and abstract
+$(HANDOFF_BLOCK) &: $(ROUTE_DB) $(SDC_FILE) flow/libraries.tcl flow/handoff.tcl
+	mkdir -p $(HANDOFF_RUN)
+	ROUTE_DB=$(ROUTE_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff.tcl > $(HANDOFF_RUN)/handoff.log 2>&1 \
+	    || { tail -20 $(HANDOFF_RUN)/handoff.log; rm -f $(HANDOFF_BLOCK); exit 1; }
+	grep -E "^handoff:" $(HANDOFF_RUN)/handoff.log
+
+# The timing models see no driving cells, which the top brings with its own netlist.
+$(HANDOFF_SDC): $(SDC_FILE)
+	mkdir -p $(HANDOFF_RUN)
+	grep -v "^set_driving_cell" $< > $@
+
+# timing models, one corner a session
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(ROUTE_DB) $(HANDOFF_DIR)/$(DESIGN_NAME)_nominal.spef $(HANDOFF_SDC) \
+                                     flow/handoff_model.tcl
+	CORNER=$* ROUTE_DB=$(ROUTE_DB) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(HANDOFF_SDC) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff_model.tcl > $(HANDOFF_RUN)/model_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_RUN)/model_$*.log; rm -f $@; exit 1; }
+	grep -E "^handoff:" $(HANDOFF_RUN)/model_$*.log
+
+# layout
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
