@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
-# Equivalence of a routed netlist to the RTL: usage equiv.sh NETLIST HINTS_DIR WORK_DIR
+# Equivalence of a routed netlist to the RTL: usage equiv.sh replace|reset NETLIST HINTS_DIR WORK_DIR
 set -euo pipefail
 
-[ -f "$2/hints.lec" ] || { echo "equiv: no hints in $2; synthesis must write them"; exit 5; }
-netlist=$(realpath "$1")
-hints=$(realpath "$2")
-work=$3
+mode=$1
+case $mode in
+    replace|reset) ;;
+    *) echo "usage: equiv.sh replace|reset NETLIST HINTS_DIR WORK_DIR"; exit 5 ;;
+esac
+[ -f "$3/hints.lec" ] || { echo "equiv: no hints in $3; synthesis must write them"; exit 5; }
+netlist=$(realpath "$2")
+hints=$(realpath "$3")
+work=$4
 python=${PYTHON:-python3}
 library_dir=$PLATFORM_DIR/lib/NLDM
 
@@ -53,7 +58,7 @@ input_paths:
 verilog_design1_top: '$DESIGN_NAME'
 verilog_design2_top: '$DESIGN_NAME'
 liberty_files: [${quoted%, }]
-mode: replace
+mode: $mode
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
@@ -67,9 +72,12 @@ report_json: report.json
 log_file: eqcheck.log
 trace_vcd: difference.vcd
 EOF
-if [ -n "${EQUIV_RESET:-}" ]; then
-    echo "reset: {$EQUIV_RESET}" >> "$work/job.yaml"
-    echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}" >> "$work/job.yaml"
+
+# Under mode reset both designs start from the two resets, which lets the checker turn a
+# difference into a trace. Four clk edges cover the synchronizer and the core reset flop.
+if [ "$mode" = reset ]; then
+    echo "reset: {rst_n: 0, ring_rst_n: 0}" >> "$work/job.yaml"
+    echo "reset_cycles: 4" >> "$work/job.yaml"
 fi
 
 # proof
@@ -77,6 +85,6 @@ cd "$work"
 start=$SECONDS
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -E "Verdict|differences? found" run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || tail -20 run.log
-echo "equiv: exit $status after $((SECONDS - start)) s in $work"
+grep -E "Verdict|Found difference" run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || tail -20 run.log
+echo "equiv: mode $mode, exit $status after $((SECONDS - start)) s in $work"
 exit $status
