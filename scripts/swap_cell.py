@@ -26,25 +26,25 @@ def read_instances(text):
     return instances
 
 
-def observed_directly(instance, loads, outputs, limit=500):
-    """True if the instance's fan-out reaches outputs or macro pins through logic alone.
+def observed_points(instance, loads, outputs, limit=500):
+    """Returns the ports and macro pins that the instance's fan-out reaches through logic alone.
 
     A gate whose fan-out stays out of the registers changes a compared point in the same
-    cycle, so the difference shows without a walk from reset.
+    cycle, so the difference shows without a long walk from reset. Any register, clock gate
+    or latch in the fan-out gives an empty set.
     """
     queue = deque(net for pin, nets in instance[2].items() if pin in OUTPUT_PINS for net in nets)
     seen = set(queue)
-    observed = False
+    points = set()
     while queue:
         net = queue.popleft()
         if net.split("[")[0] in outputs:
-            observed = True
-        for load in loads.get(net, []):
-            cell, _, pins, _ = load
+            points.add(net)
+        for cell, name, pins, _ in loads.get(net, []):
             if "_ASAP7_" not in cell:
-                observed = True
+                points.update(f"{name}/{pin}" for pin, nets in pins.items() if net in nets)
             elif "CLK" in pins:
-                return False
+                return set()
             else:
                 for pin, nets in pins.items():
                     for next_net in nets if pin in OUTPUT_PINS else []:
@@ -52,8 +52,8 @@ def observed_directly(instance, loads, outputs, limit=500):
                             seen.add(next_net)
                             queue.append(next_net)
         if len(seen) > limit:
-            return False
-    return observed
+            return set()
+    return points
 
 
 def main():
@@ -62,13 +62,15 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--cell", required=True, help="cell to replace, such as AND2x2_ASAP7_75t_R")
     parser.add_argument("--to", required=True, help="replacement cell, such as OR2x2_ASAP7_75t_R")
-    parser.add_argument("--instance", help="instance to change; else the first that is observed directly")
+    parser.add_argument("--instance", help="instance to change; else the first whose fan-out reaches --reach through logic alone")
+    parser.add_argument("--reach", default="", help="part of the name of the port or pin it must reach")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
         text = source.read()
     instances = read_instances(text)
 
+    points = set()
     if arguments.instance:
         chosen = next((item for item in instances if item[1] == arguments.instance), None)
     else:
@@ -79,8 +81,13 @@ def main():
                 if pin not in OUTPUT_PINS:
                     for net in nets:
                         loads.setdefault(net, []).append(instance)
-        chosen = next((item for item in instances
-                       if item[0] == arguments.cell and observed_directly(item, loads, outputs)), None)
+        chosen = None
+        for instance in instances:
+            if instance[0] == arguments.cell:
+                points = [point for point in observed_points(instance, loads, outputs) if arguments.reach in point]
+                if points:
+                    chosen = instance
+                    break
     if chosen is None or chosen[0] != arguments.cell:
         raise SystemExit(f"swap_cell: no instance of {arguments.cell} to change")
 
@@ -88,7 +95,8 @@ def main():
     found = chosen[3]
     with open(arguments.output, "w") as target:
         target.write(text[:found.start(1)] + arguments.to + text[found.end(1):])
-    print(f"swap_cell: {chosen[1]} changed from {arguments.cell} to {arguments.to}", file=sys.stderr)
+    reached = f", reaching {sorted(points)[0]}" if points else ""
+    print(f"swap_cell: {chosen[1]} changed from {arguments.cell} to {arguments.to}{reached}", file=sys.stderr)
 
 
 if __name__ == "__main__":
