@@ -16,13 +16,15 @@ equiv: $(ROUTE_DB)
 # The probe turns one OA22 into an AO22 and passes only if the proof from the resets ends in a
 # counterexample. From any power-up the checker ends such a run without an answer (exit 2),
 # which fails the check but gives no trace, since the RTL may start in whatever state explains
-# the difference. The gate is the first whose fan-out reaches a port or a memory pin without
+# the difference. The gate is the first whose fan-out reaches a memory's write data without
 # passing a register.
 PROBE_CELL ?= OA22x2_ASAP7_75t_R
 PROBE_TO ?= AO22x2_ASAP7_75t_R
+PROBE_REACH ?= /wd_in
 
 equiv-probe: $(ROUTE_DB)
-	$(PYTHON) scripts/swap_cell.py $(ROUTED_NETLIST) $(EQUIV_PROBE_DIR).v --cell $(PROBE_CELL) --to $(PROBE_TO)
+	$(PYTHON) scripts/swap_cell.py $(ROUTED_NETLIST) $(EQUIV_PROBE_DIR).v --cell $(PROBE_CELL) --to $(PROBE_TO) \
+	    --reach $(PROBE_REACH)
 	status=0; $(EQUIV_RUN) reset $(EQUIV_PROBE_DIR).v $(SYNTH_HINTS) $(EQUIV_PROBE_DIR) || status=$$?; \
 	if [ $$status -eq 1 ] && [ -s $(EQUIV_PROBE_DIR)/difference.vcd ]; then \
 	    echo "equiv-probe: the changed gate was found, with a counterexample in difference.vcd"; \
