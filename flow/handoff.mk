@@ -19,7 +19,8 @@ $(HANDOFF_BLOCK) &: $(ROUTE_DB) $(SDC_FILE) flow/libraries.tcl flow/handoff.tcl
 	    || { tail -20 $(HANDOFF_RUN)/handoff.log; rm -f $(HANDOFF_BLOCK); exit 1; }
 	grep -E "^handoff:" $(HANDOFF_RUN)/handoff.log
 
-# The timing models see no driving cells, which the top brings with its own netlist.
+# The models' constraints leave out set_driving_cell, because a driving cell on the clock port
+# would be counted into every arc of the model.
 $(HANDOFF_SDC): $(SDC_FILE)
 	mkdir -p $(HANDOFF_RUN)
 	grep -v "^set_driving_cell" $< > $@

@@ -26,28 +26,31 @@ write_sdc $views/$design.sdc
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # M7 obstruction
-# The reserved M7 tracks are routing obstructions in the block, so the abstract closes M7 over
-# the whole die. We replace that rectangle by strips between the reserved tracks. Each gap is
-# centred on its track and holds a wire of minimum width with minimum spacing on both sides.
+# The reserved M7 tracks are full-height routing obstructions in the block, and the abstract
+# merges them into one rectangle over the whole die. We write M7 as strips between the
+# reservations instead, so that each gap holds the reserved wire with minimum spacing to both
+# sides.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
-set m7 [[ord::get_db_tech] findLayer M7]
-set gap [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+set spacing [[[ord::get_db_tech] findLayer M7] getSpacing]
+
+set gaps {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+        lappend gaps [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+    }
+}
 
 set strips {}
 set left [$die xMin]
-set reserved 0
-set index 0
-foreach x [[$block findTrackGrid $m7] getGridX] {
-    if {$index % 3 == 0} {
-        incr reserved
-        if {$x - $gap > $left} {
-            lappend strips [list $left [expr {$x - $gap}]]
-        }
-        set left [expr {$x + $gap}]
+foreach gap [lsort -integer -index 0 $gaps] {
+    lassign $gap gap_left gap_right
+    if {$gap_left > $left} {
+        lappend strips [list $left $gap_left]
     }
-    incr index
+    set left [expr {max($left, $gap_right)}]
 }
 if {$left < [$die xMax]} {
     lappend strips [list $left [$die xMax]]
@@ -71,5 +74,10 @@ set file [open $views/$design.lef w]
 puts -nonewline $file $lef
 close $file
 
-set ports [llength [$block getBTerms]]
-puts "handoff: $ports ports, M7 obstruction in [llength $strips] strips with $reserved reserved tracks open"
+set ports 0
+foreach port [$block getBTerms] {
+    if {[$port getSigType] eq "SIGNAL"} {
+        incr ports
+    }
+}
+puts "handoff: $ports signal ports, M7 obstruction in [llength $strips] strips around [llength $gaps] reserved tracks"

@@ -1,9 +1,12 @@
 # Timing model of the routed block at one corner
 
-# Each corner is written in a session of its own. With several corners loaded, the model of
-# the fast corner took the slow corner's clock-to-output delays.
+# Only this corner's Liberty is loaded. With several corners in one session, the fast model
+# can take the slow corner's clock-to-output delays and hide hold misses at the top.
 set corner $::env(CORNER)
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# The kit holds two releases of the fast SIMPLE_RVT library. Sorting takes the older one, which
+# the platform's own corner lists name.
 foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
         set pattern asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_*
@@ -21,9 +24,7 @@ set views $::env(HANDOFF_DIR)
 read_db $::env(ROUTE_DB)
 read_spef $views/${design}_nominal.spef
 
-# The constraints are the functional ones without set_driving_cell. A driving cell on the
-# clock port would be counted into every arc of the model, and the top already times its own
-# drivers.
+# functional constraints without driving cells
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
