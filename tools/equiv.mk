@@ -4,7 +4,7 @@ ROUTED_NETLIST := $(ROUTE_DIR)/$(DESIGN_NAME).v
 SYNTH_HINTS := $(SYNTH_DIR)/hints
 EQUIV_DIR := $(ROUTE_DIR)/equiv
 EQUIV_PROBE_DIR := $(ROUTE_DIR)/equiv-probe
-EQUIV_RUN = PYTHON=$(PYTHON) tools/equiv.sh
+EQUIV_RUN = PYTHON=$(PYTHON) SYNTH="$(SYNTH)" EQUIVALENCE="$(EQUIVALENCE)" tools/equiv.sh
 
 .PHONY: equiv equiv-probe
 

@@ -12,6 +12,8 @@ netlist=$(realpath "$2")
 hints=$(realpath "$3")
 work=$4
 python=${PYTHON:-python3}
+synth=${SYNTH:-gatesyn}
+equivalence=${EQUIVALENCE:-eqcheck}
 library_dir=$PLATFORM_DIR/lib/NLDM
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
@@ -38,7 +40,7 @@ done
 # reference
 # The RTL ties scan_out low and the chains drive it only after stitching, so the port is
 # compared on neither side.
-gatesyn ref --top "$DESIGN_NAME" -G LANES="$LANES" --threads "$THREADS" \
+$synth ref --top "$DESIGN_NAME" -G LANES="$LANES" --threads "$THREADS" \
     "${library_flags[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 5; }
@@ -84,7 +86,7 @@ fi
 cd "$work"
 start=$SECONDS
 status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
+$equivalence --config job.yaml > run.log 2>&1 || status=$?
 grep -E "Verdict|Found difference" run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || tail -20 run.log
 echo "equiv: mode $mode, exit $status after $((SECONDS - start)) s in $work"
 exit $status
