@@ -54,7 +54,9 @@ GDS := $(GDS_DIR)/$(DESIGN_NAME).gds
 export THREADS SIGNOFF_SDC_DIR RTL_FILES
 
 include tools/tools.mk
+include tools/equiv.mk
 include tools/gatesim.mk
+include flow/handoff.mk
 
 .PHONY: synth floorplan place scan cts route gds final early check-floorplan check-route model-test bench test test-route \
         unit-targets bumps signoff
@@ -92,7 +94,7 @@ model-test:
 bench:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-test: model-test unit-targets bench synth floorplan place check-floorplan test-route gate-sim final early
+test: model-test unit-targets bench synth floorplan place check-floorplan test-route equiv equiv-probe gate-sim final early
 
 test-route: route check-route
 
@@ -111,9 +113,9 @@ bumps: final
 
 # The whole sign-off run needs about 36 GB, so it runs alone with four jobs. Our own checks
 # run first, and a miss in either fails the target once both have run.
-signoff: final bumps
+signoff: final bumps handoff
 	status=0; \
-	$(MAKE) check-route gate-sim || status=1; \
+	$(MAKE) check-route equiv gate-sim || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 

@@ -36,11 +36,11 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # tester ports
-# Every port has 2.0 ns each way. The ring ports, the ring reset and the tail of chain 11,
-# which ends on the ring node's flops, belong to ring_clk, all others to clk.
-set ring_inputs [get_ports {ring_in_valid ring_in_start ring_in_data* ring_rst_n}]
+# Every port has 2.0 ns each way. The ring ports and the tail of chain 11, which ends on the
+# ring node's flops, belong to ring_clk, all others to clk.
+set ring_inputs [get_ports {ring_in_valid ring_in_start ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_start ring_out_data* scan_out[11]}]
-set core_inputs [get_ports {map_valid* map_data_i* map_data_q* map_index* map_start* map_profile* scan_in* rst_n}]
+set core_inputs [get_ports {map_valid* map_data_i* map_data_q* map_index* map_start* map_profile* scan_in*}]
 set core_outputs [get_ports {map_ready* cp_valid* cp_start* cp_data_i* cp_data_q* cp_index*
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                              scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
@@ -54,8 +54,10 @@ set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # resets
-# The tester holds both resets high while the chains shift, so their hold and removal checks
-# are cut as in func. Setup and recovery keep the 2.0 ns budget.
+# The tester holds both resets high while the chains shift. They stay asynchronous as in func,
+# bounded to the 10 ns period less the tester's 2.0 ns, and their hold and removal checks are
+# cut.
+set_max_delay 8000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
