@@ -81,8 +81,8 @@ simulation, or stages of the flow.
      - Clock gates pass the clock while their domain is in reset, the flops
        that drive port controls are never gated, and the minimum reset length
        includes the gate's latency.
-     - four-state reset simulation (no control output unknown), ``reset_sweep``
-       from a random start
+     - four-state reset simulation of the routed netlist (``make reset-x``,
+       no control output unknown), ``reset_sweep`` from a random start
    * - R6
      - serious
      - With a toggle-synchronized configuration, the core's copy after a reset

@@ -15,6 +15,8 @@ r01    64decad  synthesis    1      97,432   32,044      -53      n/a   n/a     
 r02    e95a170  placement    1      101,904  52,025      +37.4    0     +23.4   n/a       n/a
 r03    e2f9ee9  route, GDS   1      116,320  52,025      +10.5    0     +5.5    1         0
 r04    e2f9ee9  sign-off     1      116,320  52,025      -393     n/a   -252    n/a       n/a
+r05    5d90dca  route, GDS   1      117,118  53,024      +12.6    0     +1.7    1         0
+r05    5d90dca  sign-off     1      117,118  53,024      +18.4    0     +0.06   n/a       0
 =====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -23,7 +25,13 @@ for the finished layout, before any repair.
 
 Records: r01 is "First synthesis" (cell count and the number of lanes), r02
 is "Placement of the one-lane block" (floorplan and placed timing), r03 is
-"First route" (scan, clock trees, routing and GDS) and r04 is "First sign-off
-run". The r04 figures are the sign-off command's worst setup (a scan lockup
+"First route" (scan, clock trees, routing and GDS), r04 is "First sign-off
+run" and r05 is "First full pass" (the first whole sign-off run that
+finished, at RTL freeze). The r04 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
+
+The r05 route row is the flow's own report (hold at the fast corner), and the
+r05 sign-off row is the sign-off command's worst setup (``func``, SS) and
+worst hold (``func``, FF) over every mode and corner. Its DRC figure is the
+sign-off DRC deck's count. The area there is the frozen core.

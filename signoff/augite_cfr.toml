@@ -35,6 +35,20 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# Scan ports are idle in func. The constraints give them the mapper's budget, and the tail of
+# chain 11, which ends on a ring_clk flop, the ring's, so that the paths through them stay
+# timed.
+[[timing.port]]
+name = ["scan_out[11]"]
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
 # activity of the symbols at the real rate, after the table load
 [power]
 workload = "TEST=workload"
