@@ -94,3 +94,19 @@ max = 1100
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24000
+
+# outline fixed at RTL freeze: 1.3 to 1 from 62% of the synthesized cell and memory area
+[[goal]]
+figure = "die_width_um"
+min = 264.70
+max = 264.72
+
+[[goal]]
+figure = "die_height_um"
+min = 204.11
+max = 204.13
+
+[[goal]]
+figure = "die_area_um2"
+min = 54030.0
+max = 54034.0
