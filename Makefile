@@ -3,6 +3,7 @@
 include flow/config.mk
 
 THREADS ?= 8
+BENCH_THREADS ?= $(THREADS)
 BUILD ?= build
 SIGNOFF_SDC_DIR ?= /opt/signoff
 OPENROAD ?= openroad
@@ -20,10 +21,10 @@ FLOORPLAN_INPUTS := flow/config.mk flow/libraries.tcl flow/floorplan.tcl flow/sc
                     flow/pins.tcl flow/pdn.tcl flow/m7_reserve.tcl
 PLACE_INPUTS := flow/config.mk $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/image.tcl
 SCAN_INPUTS := flow/config.mk $(SDC_FILE) flow/libraries.tcl flow/dont_use.tcl flow/scan.tcl flow/scan_stitch.tcl
-CTS_INPUTS := flow/config.mk $(SDC_FILE) flow/libraries.tcl flow/dont_use.tcl flow/test_controls.tcl flow/hold_margins.tcl flow/cts.tcl \
+CTS_INPUTS := flow/config.mk $(SDC_FILE) flow/corners.tcl flow/dont_use.tcl flow/test_controls.tcl flow/cts.tcl \
               flow/clock_report.tcl flow/cells.tcl
-ROUTE_INPUTS := flow/config.mk $(SDC_FILE) flow/libraries.tcl flow/dont_use.tcl flow/test_controls.tcl flow/hold_margins.tcl flow/route.tcl \
-                flow/clock_report.tcl flow/cells.tcl flow/route_image.tcl flow/fast_hold.tcl
+ROUTE_INPUTS := flow/config.mk $(SDC_FILE) flow/corners.tcl flow/dont_use.tcl flow/test_controls.tcl flow/route.tcl \
+                flow/clock_report.tcl flow/risk_paths.tcl flow/cells.tcl flow/route_image.tcl flow/fast_hold.tcl
 GDS_INPUTS := flow/gds.py
 SYNTH_KEY := $(call hash,$(SYNTH_INPUTS),$(LANES) $(MACROS))
 FLOORPLAN_KEY := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
@@ -92,9 +93,15 @@ model-test:
 	$(MAKE) -C model model-test
 
 bench:
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+	signoff run signoff/$(DESIGN_NAME).toml -j $(BENCH_THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-test: model-test unit-targets bench synth floorplan place check-floorplan test-route equiv equiv-probe gate-sim final early
+# CI: the bench runs beside the flow, and the checks of the routed layout side by side, each at
+# its own fixed thread count.
+test:
+	$(MAKE) model-test unit-targets
+	$(MAKE) -j 2 bench BENCH_THREADS=4 route THREADS=8
+	$(MAKE) check-floorplan check-route
+	$(MAKE) -j 5 equiv equiv-probe gate-sim final early THREADS=4
 
 test-route: route check-route
 

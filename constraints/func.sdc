@@ -108,9 +108,10 @@ set_false_path -hold -from [get_cells {u_status_cdc.acknowledge*}] -to [get_cell
 
 # scan lockup latch
 # The latch exists from scan stitching on and only feeds the scan input of the first ring
-# flop of chain 11, which scan_en = 0 deselects in this mode. Its path into ring_clk is cut
-# here and timed in shift.
+# flop of chain 11, which scan_en = 0 deselects in this mode. Like the handshakes, its path
+# into ring_clk is bounded to one core period without clock latency and has no hold check.
 set lockup [get_cells -quiet scan_lockup]
 if {[llength $lockup] > 0} {
-    set_false_path -through [get_pins scan_lockup/Q]
+    set_max_delay 709 -ignore_clock_latency -through [get_pins scan_lockup/Q]
+    set_false_path -hold -through [get_pins scan_lockup/Q]
 }

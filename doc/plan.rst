@@ -287,6 +287,45 @@ Clock gates (the ``clock_gate`` wrapper around the ICG cell, test enable on
 frame-buffer write path when idle. The flops that drive ``map_ready``,
 ``cp_valid`` and ``ring_out_valid`` are never gated.
 
+The tree is built from the die centre with a skew bound of 30 ps. At the slow
+corner its insertion delay at the port registers is about 400 ps, over half
+the period. The path from ``clk`` to a port register (``cp_valid``) passes
+the port buffer, the root buffer at the centre (BUFx12f), two trunk levels
+(BUFx12f and BUFx16f) and seven more buffers, of which two pairs of BUFx3 and
+BUFx4f with a fanout of two only add delay. The deepest branches are those
+below the large clock gates, each a gate and up to three levels of BUFx24,
+and the tree builder pads the ungated branches to match them. So the
+insertion is set by the gated branches, not by the distance from the centre.
+On-chip variation costs 5% of the part of two clock paths that they do not
+share. The worst setup paths lie inside one transform multiplier, whose flops
+share the tree down to the last levels, so the long tree costs them little.
+A shorter tree would need the large gates split or a trunk of our own after
+RTL freeze. We keep the built tree, because every path meets timing with the
+margins below, and note the figure for the chip's own tree.
+
+Hold margin
+~~~~~~~~~~~
+
+The clock tree and routing stages load the slow and the fast corner and
+repair hold at both, with a margin of 10 ps beyond the 8 ps hold uncertainty.
+The fast corner binds, on short scan paths between neighbouring flops. The
+margin covers three things:
+
+============================================================  ========
+item                                                          ps
+============================================================  ========
+flow against sign-off extraction at the fast corner (first    2
+full pass: +1.69 ps in the flow, +0.06 ps in sign-off)
+the late change's reroutes next to its new cells              2
+flat timing at the chip's top, where hold inside a block      6
+read 4 to 6 ps worse than the block alone
+total                                                         10
+============================================================  ========
+
+Before this, the stages loaded the slow corner only, with a 25 ps margin and
+an extra 92 ps at the memories' clock pins standing in for the fast corner,
+and the fast corner ended at +0.06 ps in sign-off.
+
 Scan
 ----
 
@@ -453,19 +492,29 @@ Power grid
 ----------
 
 M1 and M2 carry the standard-cell rails. M5 straps run north to south over the
-macro rows and join the macros' M4 supply pins, M6 straps run east to west,
-and M8 and M9 form the top mesh. The block is fed at the chip's flip-chip
-bumps, one 16 um VDD pad and one VSS pad in every 50 x 50 um of the block.
-For the IR-drop analysis we lay 50 um tiles over the die, centred (five by
-four on 264.7 x 204.1 um), and put the VDD pad in the south-west quarter of
-each tile and the VSS pad in the north-east quarter. Each pad feeds the M9
-straps of its net that run under it, at points 4 um apart along the pad, which
-gives 20 pads and 140 feed points a rail. ``scripts/bump_sources.py`` writes
-them from the routed DEF into the sign-off configuration.
+macro rows and join the macros' M4 supply pins, and M6 straps run east to
+west, both at a 5.4 um pitch. M7 holds only narrow links from M6 up to M8
+(section M7 reservation), one VDD and one VSS strap of one track's width every
+14 three-track periods (2.7 um). M8 and M9 carry power only, so they form a
+dense top mesh: straps of the layer's largest width, 2 um, VDD and VSS in
+turn at a 6 um pitch, which covers two thirds of each layer.
 
-The static IR-drop limit is 3% per rail, 18.9 mV at 0.63 V. The block is
-flat, so the whole 3% belongs to it, from the bumps to the cell pins. The
-macros draw the powers that the requirements assume (estimates):
+The block is fed at the chip's flip-chip bumps, one 16 um VDD pad and one VSS
+pad in every 50 x 50 um of the block. For the IR-drop analysis we lay 50 um
+tiles over the die, centred (five by four on 264.7 x 204.1 um), and put the
+VDD pad in the south-west quarter of each tile and the VSS pad in the
+north-east quarter. Each pad feeds the M9 straps of its net under it, with
+1.6 um feed points 4 um apart along the pad and across each strap's width
+under it, which gives 20 pads and 520 feed points a rail.
+``scripts/bump_sources.py`` writes them from the routed DEF into the sign-off
+configuration. The pattern is the chip's assumption and stays regular: the
+grid is designed for it, and no pad is moved or added for a weak spot.
+
+The static IR-drop limit is 3% per rail. The sign-off command takes it of the
+0.7 V nominal supply (21 mV), and of the slow corner's 0.63 V it would be
+18.9 mV. The block is flat, so the whole 3% belongs to it, from the bumps to
+the cell pins. The macros draw the powers that the requirements assume
+(estimates):
 
 ========================  =====  ========  ========
 macro                     count  each mW   total mW
@@ -477,8 +526,59 @@ all macros                19               29.0
 ========================  =====  ========  ========
 
 The standard cells' power comes from the power analysis with the activity of
-the testbench's sustained workload run. The frame-buffer row draws 16 of the
-macros' 29 mW, so the strap pitch over it is the first to check.
+the testbench's sustained workload run.
+
+Where the drop lay
+~~~~~~~~~~~~~~~~~~
+
+The first full pass (run record "First full pass") had 1.6 um M8 and M9
+straps at a 12 um pitch and M7 links every 28 periods (5.4 um). It read
+4.91% on VSS and 2.68% on VDD, both worst at the transform's 128-sample
+register file on the south edge (130.8, 15.2 um). To find where the drop
+lay, we repeated the sign-off's IR analysis of that layout with one group of
+layers made nearly ideal at a time (resistance 0.1 mOhm a square or a cut):
+
+=====================================================  ================
+layers made ideal                                      worst VSS drop
+=====================================================  ================
+none                                                   34.4 mV (4.91%)
+rails: M1, V1, M2                                      32.1 mV (4.59%)
+stack to the macro pins: V2, M3, V3, M4, V4            28.3 mV (4.04%)
+M5, V5, M6                                             9.4 mV (1.34%)
+M7 links: V6, M7, V7                                   9.7 mV (1.39%)
+top mesh: M8, V8, M9                                   18.3 mV (2.61%)
+=====================================================  ================
+
+The rails and the via stack down to the cells and the memory pins cost
+little. The drop lay above M6: the current spread sideways from the bumps in
+a thin top mesh, and then went down through M7 links of 32 nm every 5.4 um,
+with one or two V6 cuts at each M6 crossing, before it could spread in M6
+and M5. Making either the links or M5 and M6 ideal removes most of it,
+because either then spreads the current.
+
+VSS read nearly twice VDD on one grid with one current because of where the
+pads lie. The VDD pad nearest the register file is centred at (119.9, 14.6)
+um, 11 um away, while the nearest VSS pad is at (144.9, 39.6) um, 28 um away,
+so the VSS current crosses two and a half times as much of the thin mesh.
+
+With the cells, the routing and the powers of that layout kept, we rebuilt
+only the grid with the floorplan script's settings changed, and ran the same
+analysis with the feed points as the script now writes them:
+
+================================================  =============
+grid                                              worst VSS drop
+================================================  =============
+as in the first full pass                         5.04%
+M8 and M9 of 2 um at a 6 um pitch                 2.32%
+the same, with M7 links every 14 periods          2.04%
+the same, with M7 links every 7 periods           1.84%
+================================================  =============
+
+The first line reads above 4.91% because a strap that only grazes a pad no
+longer counts as fed. The dense top mesh does most of the work. Links every
+14 periods take one M7 track in 21 from signals and give another 0.3%, while
+7 periods would double that cost for 0.2% more. The layout uses the third
+line. Its own figures are in the run records.
 
 M7 reservation
 --------------

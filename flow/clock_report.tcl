@@ -2,7 +2,7 @@
 
 # Returns the clock arrival at a pin, midway between early and late, or nothing.
 proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     if {[regexp {\((ring_clk|clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
         return [expr {($early + $late) / 2}]
     }

@@ -26,8 +26,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # clock tree and repair after it
-# The skew bound covers the routing as well. These stages load the slow corner alone, and the
-# hold margin leaves room for the fast one, where shift paths between distant leaves of the
-# tree come closest.
+# The skew bound covers the routing as well. These stages load the slow and the fast corner,
+# and the hold margin, derived in the plan, applies at both.
 export MAX_SKEW ?= 30
-export HOLD_MARGIN ?= 25
+export HOLD_MARGIN ?= 10

@@ -1,10 +1,9 @@
 # Clock trees: clk from the die centre, ring_clk on its own, memories hung on the register tree
 
-source flow/libraries.tcl
+source flow/corners.tcl
 read_db $::env(SCAN_DB)
 read_sdc $::env(SDC_FILE)
 source flow/test_controls.tcl
-source flow/hold_margins.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -168,7 +167,6 @@ puts "cts: $port_buffers ports given their buffer back"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/test_controls.tcl
-source flow/hold_margins.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -181,8 +179,8 @@ puts "cts: before repair, setup [format %.1f [sta::worst_slack -max]] ps,\
       hold [format %.1f [sta::worst_slack -min]] ps"
 
 # timing repair
-# Hold is repaired before and after setup. The setup repair takes back moves that cost hold
-# slack, and with the memories' wide hold margin still open it took back nearly all of them.
+# Hold is repaired at both corners before and after setup, because the setup repair takes back
+# moves that cost hold slack.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -24,7 +24,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Every third M7 track is kept for the chip's bus, so M6 reaches M8 only through M7 straps of
 # one track's width on the two free tracks between two kept ones, VDD on the first and VSS on
 # the second. Their pitch is a whole number of three-track periods, and the offset is to the
-# centre of the first strap.
+# centre of the first strap. Fourteen periods (2.7 um) take one M7 track in 21 from signals;
+# the IR-drop runs in the plan show what the pitch gives.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set m7_pitch [expr {double([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / $dbu}]
@@ -33,11 +34,13 @@ set m7_period [expr {3 * $m7_pitch}]
 set m7_offset [expr {double([lindex $m7_tracks 1]) / $dbu - $core_left}]
 set m7_offset [expr {$m7_offset - floor($m7_offset / $m7_period) * $m7_period}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
-    -pitch [expr {28 * $m7_period}] -offset $m7_offset
+    -pitch [expr {14 * $m7_period}] -offset $m7_offset
 
 # top mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 12.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 12.0 -offset 2.0
+# M8 and M9 carry power only, so each is two thirds covered: straps of the layer's largest
+# width, 2 um, VDD and VSS in turn, 1 um apart as wide metal needs.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 
 # vias
 # The cut pitches keep pdngen's via arrays within the deck's V6 and V8 spacing.

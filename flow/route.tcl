@@ -1,11 +1,10 @@
 # Routing: global and detailed routes on M2 to M7, fill, the routed views and their timing
 
-source flow/libraries.tcl
+source flow/corners.tcl
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/test_controls.tcl
-source flow/hold_margins.tcl
 set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -93,7 +92,7 @@ write_db $reports/route.odb
 write_def $reports/$::env(DESIGN_NAME).def
 write_verilog -remove_cells {FILLER* TAPCELL*} $reports/$::env(DESIGN_NAME).v
 
-# routed timing, slow corner
+# routed timing at both corners
 extract_parasitics -ext_model_file $rules
 write_spef $reports/$::env(DESIGN_NAME).spef
 report_tns > $reports/timing.txt
@@ -108,6 +107,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/se
 report_checks -path_delay min -group_path_count 10 -format end > $reports/hold.txt
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $reports/hold.txt
 source flow/clock_report.tcl
+source flow/risk_paths.tcl
 puts "route: extracted, setup WNS [format %.1f [sta::worst_slack -max]] ps,\
       TNS [format %.1f [sta::total_negative_slack -max]] ps,\
       hold [format %.1f [sta::worst_slack -min]] ps,\

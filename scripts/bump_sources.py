@@ -4,17 +4,21 @@
 The chip places one VDD and one VSS pad of 16 um in every 50 x 50 um of the block. We
 lay the 50 um tiles over the die, centred, with the VDD pad in the south-west quarter
 of each tile and the VSS pad in the north-east quarter. A pad joins every M9 strap of
-its net that runs under it, so each such strap gets feed points along the pad's length.
+its net that runs under it. Where a strap lies under the pad, it gets feed points, each a
+1.6 um square, every 4 um along the pad's length, and across the strap in columns at most
+4 um apart whose squares reach both edges of the part under the pad.
 
 usage: bump_sources.py ROUTED_DEF OUTPUT_TOML
 """
 
+import math
 import re
 import sys
 
 TILE = 50.0
 PAD = 16.0
 POINT_STEP = 4.0
+POINT_BOX = 1.6
 LAYER = "M9"
 NETS = {"VDD": (0.25, 0.25), "VSS": (0.75, 0.75)}
 
@@ -81,14 +85,20 @@ def pads(die):
 def points_under(pad, straps):
     cx, cy = pad
     found = []
-    for x, y0, y1, _ in straps:
-        if abs(x - cx) > PAD / 2:
+    for x, y0, y1, width in straps:
+        left = max(x - width / 2, cx - PAD / 2)
+        right = min(x + width / 2, cx + PAD / 2)
+        if right - left < POINT_BOX - 1e-6:
             continue
+        span = right - left - POINT_BOX
+        columns = math.ceil(span / POINT_STEP - 1e-9) + 1
+        xs = [left + POINT_BOX / 2 + (span * column / (columns - 1) if columns > 1 else span / 2)
+              for column in range(columns)]
         steps = int(PAD // POINT_STEP)
         for step in range(steps + 1):
             y = cy - PAD / 2 + step * POINT_STEP
             if y0 <= y <= y1:
-                found.append((x, y))
+                found.extend((px, y) for px in xs)
     return found
 
 
