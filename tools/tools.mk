@@ -58,4 +58,4 @@ $(ROUTE_DB): $(CTS_DB) | $(ROUTE_DIR)
 	RESULTS_DIR=$(ROUTE_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/fast_hold.tcl > $(ROUTE_DIR)/fast.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/fast.log; rm -f $@; exit 1; }
 	cat $(ROUTE_DIR)/timing.txt
-	grep -h -E "^(global_route|route|cells|fast):" $(ROUTE_DIR)/route.log $(ROUTE_DIR)/fast.log
+	grep -h -E "^(global_route|route|cells|fast|phase_address|phase_read|frame_read):" $(ROUTE_DIR)/route.log $(ROUTE_DIR)/fast.log
