@@ -88,6 +88,7 @@ check-route: $(ROUTE_DB)
 
 unit-targets:
 	$(MAKE) -C tests/unit/targets
+	$(MAKE) -C tests/unit/integration_tables
 
 model-test:
 	$(MAKE) -C model model-test
@@ -120,10 +121,10 @@ bumps: final
 
 # The whole sign-off run needs about 36 GB, so it runs alone with four jobs. Our own checks
 # run first, and a miss in either fails the target once both have run.
-signoff: final bumps handoff
+signoff: final bumps handoff integration-tables
 	status=0; \
 	$(MAKE) check-route equiv gate-sim || status=1; \
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --record --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
 # GDS: the routed DEF with the kit's cell layouts

@@ -37,3 +37,19 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(ROUTE_DB) $(HANDOFF_DIR)/$(DESIGN_NAME)_n
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# tables of the integration notes: pins, supply straps and memories from the final DEF, and the
+# clock arrivals at each corner from the routed database
+.PHONY: integration-tables
+
+integration-tables: final
+	mkdir -p $(HANDOFF_RUN)
+	for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$corner ROUTE_DB=$(ROUTE_DB) SPEF_FILE=$(ROUTE_DIR)/$(DESIGN_NAME).spef \
+	    CLOCKS_FILE=$(HANDOFF_RUN)/clocks_$$corner.txt \
+	        $(PNR) -threads $(THREADS) -no_splash -exit flow/integration_clocks.tcl > $(HANDOFF_RUN)/clocks_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_RUN)/clocks_$$corner.log; exit 1; }; \
+	    grep -E "^integration_clocks:" $(HANDOFF_RUN)/clocks_$$corner.log; \
+	done
+	$(PYTHON) scripts/integration_tables.py $(FINAL_DIR)/$(DESIGN_NAME).def doc/integration_tables.rst \
+	    --memories $(MACROS) --clocks $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/clocks_$(corner).txt)
