@@ -258,3 +258,74 @@ became of them:
        which the block's requirements announce. Their inputs are tied low, so
        their outputs never switch.
      - placement (spare cells placed near the updater and the ring node)
+
+Review of the late change
+-------------------------
+
+The plan of the late change (the specification's section on four step sizes
+in the ECO configuration and the interface description's section on its
+registers) was given, with the requirements only, to one more reviewer, who
+worked steps written between ``map_start`` and an iteration, resets in
+between, iteration counts below four, steps of 0 and 0xFFFF, the multiply's
+width and rounding and the new select's timing through it. The tests named
+are runs of the ECO configuration's testbench and of the reference model's
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The plan said that symbols held in the lane finish with their own
+       snapshot after either reset. A core reset in iteration 2 clears the
+       snapshot, the pass counter and the frame buffer's state, so the rest
+       of the symbol cannot come out, and a testbench written from the plan
+       would wait for it.
+     - The sentence now holds for ``ring_rst_n`` alone. After ``rst_n`` the
+       symbols in the lane are dropped, as in the frozen design, and the
+       first symbol taken after the resend uses the four values then held.
+     - ``steps`` (a core reset with step writes during it) and
+       ``core_reset``
+   * - E2
+     - serious
+     - A configuration transfer lasts at least 16 ns while ring writes can
+       come 8 ns apart. STEP = 0x8000 and then STEP_3 = 0x2000 in the next
+       ring cycle could, by the plan's text, be sent later, dropped, stored
+       unsent or changed while on the transfer's bus.
+     - The plan now states the frozen handshake's rule: the held word is
+       stable for the whole transfer, and a write during a transfer starts
+       one more transfer after the acknowledgement, so no write is lost. A
+       host may write all four registers back to back and wait once for
+       configuration current.
+     - ``steps`` (the four registers written in consecutive packets)
+   * - E3
+     - minor
+     - The select in the shared kernel unit takes 64 step nets and the
+       iteration number into the macro's side, through channels thinned by
+       the M7 reservation, and the plan gave no slack for the path.
+     - The select stays beside the kernel-spectra macro, where the
+       requirements put the scaling. On the frozen layout the step path
+       into the multiplier's request register has +477.9 ps at the slow
+       corner and the iteration number's path +263.1 ps, and the ECO's own
+       timing run confirms the figure after the change.
+     - the ECO's routed timing and its sign-off run
+   * - E4
+     - minor
+     - Software for the frozen design that also writes the reserved
+       addresses 0x003 to 0x005 (for example 0 while it clears 0x000 to
+       0x007) runs iterations 2 to 4 with a step of 0 in the ECO.
+     - The interface description states that the output equals the frozen
+       design's only for software that never writes 0x003 to 0x005.
+     - reference model test of the register writes
+   * - E5
+     - minor
+     - Two pointer lines stood apart from the paragraphs that need them.
+     - None needed. In the documents each pointer stands as a paragraph of
+       its own section, which the extract given to the review did not show.
+     - none needed

@@ -405,6 +405,8 @@ writes to read-only registers.
      - [15:0] symbols of lane L finished, wraps
      - 0
 
+The ECO configuration uses 0x003 to 0x005 for the steps of iterations 2 to 4 (section Registers in the ECO configuration).
+
 A read returns the stored value, so a clamped write reads back clamped (write
 7 to ITERATIONS and read 4). The registers from 0x000 to 0x00F live in the
 ring domain and take a write at once. ``TABLE_DROPS`` is also counted in the
@@ -596,3 +598,88 @@ Requests that meet
        (clamped) value
    * - the merge and the updater on the value macro
      - never in the same cycle, the updater runs between passes
+
+Registers in the ECO configuration
+----------------------------------
+
+This section holds for the ECO configuration only, the frozen RTL with the
+four-step patch applied. There each iteration of a symbol has its own step
+size, and the three reserved addresses after STEP hold the steps of
+iterations 2 to 4. The specification, section Four step sizes in the ECO
+configuration, gives their use in the arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 50 16
+
+   * - address
+     - name
+     - access
+     - fields
+     - default
+   * - 0x002
+     - STEP
+     - RW
+     - [15:0] step of iteration 1, unsigned with 16 fraction bits. A write
+       also sets STEP_2, STEP_3 and STEP_4 to the value written
+     - 0x4000
+   * - 0x003
+     - STEP_2
+     - RW
+     - [15:0] step of iteration 2
+     - 0x4000
+   * - 0x004
+     - STEP_3
+     - RW
+     - [15:0] step of iteration 3
+     - 0x4000
+   * - 0x005
+     - STEP_4
+     - RW
+     - [15:0] step of iteration 4
+     - 0x4000
+
+Bits [31:16] read 0 and ignore writes, and no value is clamped. A host that
+writes STEP and leaves 0x003 to 0x005 alone sets one step for every iteration
+and gets the frozen design's output. Software that wrote those reserved
+addresses now sets the later steps with what it wrote, so a block write of
+zeros from 0x000 to 0x007 runs iterations 2 to 4 with a step of 0. A host
+that wants four values writes STEP first. For example, the registers read as
+follows after each event:
+
+====================  ======  ======  ======  ======
+after                 STEP    STEP_2  STEP_3  STEP_4
+====================  ======  ======  ======  ======
+``ring_rst_n``        0x4000  0x4000  0x4000  0x4000
+STEP = 0x8000         0x8000  0x8000  0x8000  0x8000
+STEP_3 = 0x2000       0x8000  0x8000  0x2000  0x8000
+STEP_4 = 0x1000       0x8000  0x8000  0x2000  0x1000
+STEP = 0x6000         0x6000  0x6000  0x6000  0x6000
+====================  ======  ======  ======  ======
+
+STEP to STEP_4 belong to the configuration (section Configuration
+handshake). A write to any of them is stored at once and never dropped. The
+ring side then sends the whole configuration to ``clk``, and writes that
+arrive while a send is in flight wait and go out together in the next send,
+so the host can write the four registers back to back and wait once for
+configuration current. Configuration current and writable read 0 until the
+last send is acknowledged, so steps are not written during a table load
+(section Loading tables). Each symbol keeps the four steps that the core held
+in the cycle its ``map_start`` tone was taken. The four writes may reach the
+core in more than one send, so a symbol taken while the host is still writing
+can mix old and new values. A host that needs the four to change together
+waits for configuration current before it sends the next symbol, or clears
+the lane's enable bit while it writes.
+
+Both resets treat the steps as the other configuration registers.
+``ring_rst_n`` returns all four to 0x4000 and the ring side sends those
+defaults, while the symbols held finish with their own steps. ``rst_n`` drops
+the symbols in the lane and keeps the registers, and the ring side sends all
+four again with the rest of the configuration after the release. The first
+symbol taken after that uses them.
+
+Nothing else changes at the ports. The pins, the packet format, the spaces,
+the timing of every port and the cycle budget are those of the frozen
+design. Reads of 0x003 to 0x005 return the steps instead of 0, while 0x006
+and 0x007 still read 0. The ``cp_`` samples differ from the frozen design's
+only for symbols whose four steps are not all equal.

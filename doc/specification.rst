@@ -286,6 +286,8 @@ slots contributing zero. The phase-table address register feeds the macro
 directly, and the macro's read data feeds the complex multiplier's input
 register directly; the octant's sign and swap are applied after that register.
 
+The ECO configuration gives each iteration a step of its own (section Four step sizes in the ECO configuration).
+
 Passes and the final pass
 -------------------------
 
@@ -363,3 +365,93 @@ synthesized cell and memory area of the frozen RTL (15,580.2 um2 of cells and
 derived in the implementation plan, section Floorplan. From here on, a change
 to the RTL needs a reason from a report, a review or a failing test, and the
 late change is made as an ECO on the frozen database.
+
+Four step sizes in the ECO configuration
+----------------------------------------
+
+This section holds for the ECO configuration only, the frozen RTL with the
+four-step patch applied. The frozen design keeps its single step size.
+
+In the ECO configuration every iteration has a step size of its own. The host
+writes four values over the ring, each symbol's snapshot keeps all four, and
+iteration ``k`` of the symbol scales the kernel weight by ``mu_k``::
+
+  Kmu = (rnd(K.re*mu_k, 16), rnd(K.im*mu_k, 16))
+
+The rest of the update is the one in section Reserved-tone updater.
+
+=========  ========  ================
+iteration  step      register
+=========  ========  ================
+1          ``mu_1``  STEP (0x002)
+2          ``mu_2``  STEP_2 (0x003)
+3          ``mu_3``  STEP_3 (0x004)
+4          ``mu_4``  STEP_4 (0x005)
+=========  ========  ================
+
+**Writing the steps.** A write to STEP sets all four steps to the value
+written. Writes to STEP_2, STEP_3 and STEP_4 then set the steps of iterations
+2, 3 and 4 alone. Software for the frozen design that writes STEP and leaves
+the reserved addresses 0x003 to 0x005 alone therefore runs every iteration
+with one step and gets exactly the output of the frozen design. Software that
+did write those addresses now sets the later steps with what it wrote. A block
+write of zeros from 0x000 to 0x007, for example, runs iterations 2 to 4 with a
+step of 0. Software that wants four values writes STEP first and the other
+three after it. We chose this over a STEP that sets iteration 1 alone, because
+that would leave older software running iterations 2 to 4 on whatever the
+other three registers held. A read of STEP returns ``mu_1``. All four reset to
+0x4000 (0.25), and every 16-bit value is valid, so nothing is clamped. A step
+of 0 leaves the reserved-tone values unchanged in its iteration, and 0xFFFF is
+65,535/65,536.
+
+**When a value takes effect.** The four steps are part of the configuration
+and join the snapshot taken at the ``map_start`` tone (section Configuration
+snapshot). A step written after a symbol's ``map_start`` reaches only later
+symbols, even when that symbol has not yet started its first iteration. The
+ring side sends the whole configuration after a register write, and writes
+that arrive while a send is in flight wait and go out together in the next
+send (the interface description, section Configuration handshake). The four
+writes can therefore reach the core in one send or in several, and a symbol
+whose ``map_start`` falls between two sends takes some new values and some
+old ones. To change all four for a known symbol, the host writes them back to
+back before that symbol's first tone and waits once for configuration
+current, or holds the lane with its enable bit at 0 while it writes.
+
+**Fewer iterations.** With an iteration count ``N`` below four, iterations 1
+to ``N`` use ``mu_1`` to ``mu_N``. The other steps are kept in the snapshot
+but not used, and ``N = 0`` uses none.
+
+**Resets.** ``ring_rst_n`` sets all four steps to 0x4000 and the ring side
+sends them, while the symbols that the lane already holds finish with their
+own snapshot. ``rst_n`` drops the symbols in the lane, as in the frozen
+design, and keeps the ring's registers. The ring side then sends the whole
+configuration again, all four steps included, and the first symbol taken
+after that send is acknowledged uses the four values then held in STEP to
+STEP_4.
+
+**Select and multiply.** The select sits in the kernel unit, at its request
+register beside the kernel-spectra macro. With each kernel request the lane
+presents its symbol's four steps and the number of the iteration in progress
+(0 to 3, from the sequencer's pass counter, which holds still for the whole
+gap). The unit registers the chosen step where it registered the single step
+before, and from there the step follows the macro read into the multiply as
+in the frozen design. The weight therefore still comes back 5 cycles after
+the request, and the gap and every other figure of the cycle budget are
+unchanged. The select adds two multiplexer levels in front of the request
+register. In the routed layout of the frozen RTL the single step's path into
+that register has +477.9 ps of setup slack at the slow corner, because the
+placer put the sequencer's step registers within 3 um of it, and the paths
+from the pass counter, about 80 um away, have +263.1 ps. The select is
+therefore expected to fit in the cycle, which the ECO's own timing run must
+confirm.
+
+The multiply is the frozen one. Each component of the weight (16-bit signed)
+is multiplied by the step (16-bit unsigned) as four 21-bit partial products,
+one for each 4-bit group of the step. These are summed to 32 bits with 2**15
+added and shifted right by 16, which is ``rnd(K*mu, 16)`` with round half up.
+The product lies between -2,147,450,880 and 2,147,385,345, so the sum with
+its rounding constant fits in 32 bits, and ``Kmu`` lies between -32,767 and
+32,767, so no saturation is needed and none is applied. For example, ``K`` of
+16,384 (1.0) with a step of 0xFFFF gives 16,384, ``K`` of -32,768 gives
+-32,767, and ``K`` of 12,000 with 0x8000 gives 6,000. The delta and the new
+value keep their ``sat16`` from section Reserved-tone updater.
