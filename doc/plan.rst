@@ -432,17 +432,17 @@ quarter with its two slots, their pin edges across a 16.6 um channel. A pair
 has 2 x 267 = 534 pins. Inside the channel the rows are about 14.4 um long
 between the two 1.08 um halos, just over the 14 um under which a row gets no
 tap cell, and the channel is a little over half full of pins (estimate). The
-value macro closes the row, which ends 208.8 um from the west core edge. The
+value macro closes the row, which ends 209.4 um from the west core edge. The
 merge and the packer lie in the band below the pairs, near the ``map_`` pins.
 
 **South row.** The transform's memories run along the south edge in stage
 order from the west corner: the twiddles, the two 512-sample delay lines, the
 256-sample lines (a 256x64 and the 128x64 register file) and the two
 128-sample register files stacked in one column. They form three
-face-to-face pairs with 16.6 um channels, and the row ends 133.6 um from the
-west core edge. At the east end stand the phase table with the map macro
-stacked on it, a channel, and the kernel-spectra macro, with the updater in
-the band above them. East of the kernel-spectra macro the ECO reserve of 600
+face-to-face pairs with 16.6 um channels, and the transform's part of the row
+ends 142.5 um from the west core edge. From 179.8 um the map macro and the
+phase table stand side by side, then a channel and the kernel-spectra macro,
+with the updater in the band above them. East of the kernel-spectra macro the ECO reserve of 600
 um2 fills the rows to the core edge. The south row is the north row's
 orientation mirrored about the east-west axis (R180 and MX).
 

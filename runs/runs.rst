@@ -17,6 +17,8 @@ r03    e2f9ee9  route, GDS   1      116,320  52,025      +10.5    0     +5.5    
 r04    e2f9ee9  sign-off     1      116,320  52,025      -393     n/a   -252    n/a       n/a
 r05    5d90dca  route, GDS   1      117,118  53,024      +12.6    0     +1.7    1         0
 r05    5d90dca  sign-off     1      117,118  53,024      +18.4    0     +0.06   n/a       0
+r06    74300e4  route, GDS   1      121,564  53,024      +11.3    0     +12.9   0         0
+r06    74300e4  sign-off     1      121,564  53,024      +15.7    0     +9.3    n/a       0
 =====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -27,7 +29,9 @@ Records: r01 is "First synthesis" (cell count and the number of lanes), r02
 is "Placement of the one-lane block" (floorplan and placed timing), r03 is
 "First route" (scan, clock trees, routing and GDS), r04 is "First sign-off
 run" and r05 is "First full pass" (the first whole sign-off run that
-finished, at RTL freeze). The r04 figures are the sign-off command's worst setup (a scan lockup
+finished, at RTL freeze) and r06 is "Closing run" (the denser grid, hold
+at both corners and the lockup bound, signed off by one ``make signoff``). The r04
+figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
 
@@ -35,3 +39,7 @@ The r05 route row is the flow's own report (hold at the fast corner), and the
 r05 sign-off row is the sign-off command's worst setup (``func``, SS) and
 worst hold (``func``, FF) over every mode and corner. Its DRC figure is the
 sign-off DRC deck's count. The area there is the frozen core.
+
+The r06 rows come from the ``make signoff`` run of a fresh clone of commit
+74300e4. Its route row is the flow's own report and its sign-off row the
+sign-off command's worst setup (``func``, SS) and hold (``func``, FF).
