@@ -57,6 +57,7 @@ export THREADS SIGNOFF_SDC_DIR RTL_FILES
 include tools/tools.mk
 include tools/equiv.mk
 include tools/gatesim.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 .PHONY: synth floorplan place scan cts route gds final early check-floorplan check-route model-test bench test test-route \
@@ -102,7 +103,7 @@ test:
 	$(MAKE) model-test unit-targets
 	$(MAKE) -j 2 bench BENCH_THREADS=4 route THREADS=8
 	$(MAKE) check-floorplan check-route
-	$(MAKE) -j 5 equiv equiv-probe gate-sim final early THREADS=4
+	$(MAKE) -j 6 equiv equiv-probe gate-sim final early eco-test THREADS=4
 
 test-route: route check-route
 
@@ -120,11 +121,12 @@ bumps: final
 	$(PYTHON) scripts/bump_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def signoff/$(DESIGN_NAME).bumps.toml
 
 # The whole sign-off run needs about 36 GB, so it runs alone with four jobs. Our own checks
-# run first, and a miss in either fails the target once both have run.
+# run first, then the ECO's, and a miss in any fails the target once all have run.
 signoff: final bumps handoff integration-tables
 	status=0; \
 	$(MAKE) check-route equiv gate-sim || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 --record --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # GDS: the routed DEF with the kit's cell layouts

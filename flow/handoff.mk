@@ -38,6 +38,34 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# the same views of the ECO's routed block
+ECO_HANDOFF_DIR := $(ECO_STAGES)/handoff
+ECO_HANDOFF_RUN := $(ECO_HANDOFF_DIR)/run
+ECO_HANDOFF_BLOCK := $(addprefix $(ECO_HANDOFF_DIR)/$(DESIGN_NAME),.v _nominal.spef .sdc .lef)
+ECO_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+.PHONY: eco-handoff
+
+eco-handoff: $(ECO_HANDOFF_BLOCK) $(ECO_HANDOFF_MODELS) $(ECO_HANDOFF_DIR)/$(DESIGN_NAME).gds
+
+$(ECO_HANDOFF_BLOCK) &: $(ECO_DB) $(SDC_FILE) flow/libraries.tcl flow/handoff.tcl
+	mkdir -p $(ECO_HANDOFF_RUN)
+	ROUTE_DB=$(ECO_DB) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff.tcl > $(ECO_HANDOFF_RUN)/handoff.log 2>&1 \
+	    || { tail -20 $(ECO_HANDOFF_RUN)/handoff.log; rm -f $(ECO_HANDOFF_BLOCK); exit 1; }
+	grep -E "^handoff:" $(ECO_HANDOFF_RUN)/handoff.log
+
+$(ECO_HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(ECO_DB) $(ECO_HANDOFF_DIR)/$(DESIGN_NAME)_nominal.spef $(HANDOFF_SDC) \
+                                         flow/handoff_model.tcl
+	CORNER=$* ROUTE_DB=$(ECO_DB) HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_SDC=$(HANDOFF_SDC) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff_model.tcl > $(ECO_HANDOFF_RUN)/model_$*.log 2>&1 \
+	    || { tail -20 $(ECO_HANDOFF_RUN)/model_$*.log; rm -f $@; exit 1; }
+	grep -E "^handoff:" $(ECO_HANDOFF_RUN)/model_$*.log
+
+$(ECO_HANDOFF_DIR)/$(DESIGN_NAME).gds: $(ECO_GDS)
+	mkdir -p $(ECO_HANDOFF_DIR)
+	cp $< $@
+
 # tables of the integration notes: pins, supply straps and memories from the final DEF, and the
 # clock arrivals at each corner from the routed database
 .PHONY: integration-tables

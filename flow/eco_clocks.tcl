@@ -1,0 +1,171 @@
+# Clocks of the new and moved registers: a leaf of the right gate's tree, nearest first
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Leaves of a tree are the nets below its root, through buffers and an even number of inverters
+# and behind no further clock gate, that clock flops and have room under the fanout limit.
+proc tree_leaves {root} {
+    set leaves {}
+    set nets [list $root 0]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach {net inverted} $nets {
+            set flops 0
+            set loads 0
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} continue
+                incr loads
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                    set out [output_of $inst]
+                    if {$out ne "" && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet] [expr {[string match *INV* $master] ? !$inverted : $inverted}]
+                    }
+                } elseif {[regexp {^(SDF|DFF)} $master]} {
+                    incr flops
+                }
+            }
+            if {$flops > 0 && $loads < 24 && !$inverted} {
+                lappend leaves $net
+            }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+
+proc nearest_leaf {leaves inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+        set driver [net_driver $leaf]
+        if {$driver eq ""} continue
+        set loads [expr {[llength [$leaf getITerms]] - 1}]
+        if {$loads >= 24} continue
+        set driver_box [[$driver getInst] getBBox]
+        set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) \
+                          + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no clock leaf with room for [$inst getName]"
+    }
+    return $best
+}
+
+proc clock_root_net {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name
+    switch $kind {
+        port {
+            return [[$block findBTerm $name] getNet]
+        }
+        gate - newgate {
+            set gate [$block findInst $name]
+            if {$gate eq "NULL"} {
+                error "eco: there is no clock gate $name"
+            }
+            set net [[$gate findITerm GCLK] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block [string map {\\ {} [ _ ] _ . _ $ _} $name]_gclk]
+                $net setSigType CLOCK
+                [$gate findITerm GCLK] connect $net
+            }
+            return $net
+        }
+    }
+    error "eco: unknown clock $reference"
+}
+
+# New clock gates first, so that their own registers can hang on them.
+set clock_leaves {}
+set gates_first {}
+set others {}
+foreach entry $eco_clocks {
+    set inst [$block findInst [lindex $entry 0]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates_first $entry
+    } else {
+        lappend others $entry
+    }
+}
+set clocked 0
+foreach entry [concat $gates_first $others] {
+    lassign $entry name reference
+    set inst [$block findInst $name]
+    set term [$inst findITerm CLK]
+    set old [$term getNet]
+    if {$old ne "NULL"} {
+        $term disconnect
+        lappend touched_nets [$old getName]
+    }
+    set root [clock_root_net $reference]
+    if {[lindex $reference 0] eq "newgate"} {
+        set leaf $root
+    } else {
+        set key [$root getName]
+        if {![dict exists $clock_leaves $key]} {
+            dict set clock_leaves $key [tree_leaves $root]
+        }
+        set leaf [nearest_leaf [dict get $clock_leaves $key] $inst]
+    }
+    $term connect $leaf
+    lappend touched_nets [$leaf getName]
+    incr clocked
+}
+puts "eco: $clocked clock pins joined to their trees"
+
+# buffers below the new clock gates
+# A new gate's registers hang on buffers of their own, eight to a buffer, in groups along the
+# rows. Driven straight from the gate, 16 registers had a clock slew of 342 ps, over the limit.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffers 0
+foreach entry $gates_first {
+    set gate [$block findInst [lindex $entry 0]]
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach term [$gated getITerms] {
+        if {[$term isInputSignal]} {
+            lappend sinks [list $term {*}[centre [$term getInst]]]
+        }
+    }
+    if {[llength $sinks] <= 8} continue
+    set sinks [lsort -integer -index 1 [lsort -integer -index 2 $sinks]]
+    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+        set group [lrange $sinks $first [expr {$first + 7}]]
+        set name eco_clock_buffer_$buffers
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set net [odb::dbNet_create $block eco_clock_$buffers]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign $sink term sink_x sink_y
+            $term disconnect
+            $term connect $net
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend eco_new_cells $buffer
+        dict set new_names $name 1
+        lappend touched_nets [$net getName]
+        incr buffers
+    }
+    lappend touched_nets [$gated getName]
+}
+if {$buffers > 0} {
+    legalize_new $new_names
+}
+puts "eco: $buffers clock buffers below the new clock gates"

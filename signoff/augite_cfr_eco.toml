@@ -1,0 +1,119 @@
+# augite-CFR with the late change (four step sizes), as an ECO on the frozen layout
+# This configuration runs from the root of the patched copy that make eco-tree builds, so that
+# design.json, the RTL, the testbench and its cases are the patched ones.
+include = ["signoff/augite_cfr.limits.toml", "signoff/augite_cfr.bumps.toml", "$eco/final/frozen_except.toml"]
+design = "design.json"
+
+# the ECO's and the frozen design's stage folders, seen from the patched copy
+[vars]
+eco = ".."
+frozen = "../../augite_cfr"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# kit macros with our own simulation models, whose pins follow the LEF
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# Scan ports are idle in func. The constraints give them the mapper's budget, and the tail of
+# chain 11, which ends on a ring_clk flop, the ring's, so that the paths through them stay
+# timed.
+[[timing.port]]
+name = ["scan_out[11]"]
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+# activity of the symbols at the real rate, after the table load
+[power]
+workload = "TEST=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# The ECO's final views under fixed names (make eco-final). The synthesized netlist is that of
+# the patched RTL.
+[files]
+synth = "$eco/final/augite_cfr_synth.v"
+def = "$eco/final/augite_cfr.def"
+gds = "$eco/final/augite_cfr.gds"
+
+# What the ECO leaves as it was. The cells that it removes are the gates of the changed cones
+# that no longer drive anything, and the spare cells that its new cells took with their ties.
+# The ECO stage lists them by name in frozen_except.toml beside the final views.
+[frozen]
+start = "$frozen/final/augite_cfr.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+reason = "gates of the replaced cones go once nothing reads them, and spare cells are there for the ECO to take"
+
+# scan is stitched after placement; the RTL has the ports with the outputs tied low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement, and the ECO's new flops join them"
+
+# crossings between clk and ring_clk; the configuration's hold word carries the new steps too
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_status_cdc.request", "u_status_cdc.acknowledge", "u_table_cdc.request", "u_table_cdc.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration, status and table transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.hold", "u_status_cdc.hold", "u_table_cdc.hold"]
+gated_by = ["u_config_cdc.u_request_sync", "u_status_cdc.u_request_sync", "u_table_cdc.u_request_sync"]
+reason = "held data, stable while its request is high, taken only after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizer of each domain; each domain also watches the other's reset pin through a two-flop synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where the core chain passes to the ring-domain flops at its tail"
+
+# the ECO's own targets
+# Cells of the frozen layout that the ECO moved, resized or removed stay within 3% of its
+# cells, as the late change allows, and the ECO moves none of them.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
