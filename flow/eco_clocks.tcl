@@ -124,8 +124,9 @@ foreach entry [concat $gates_first $others] {
 puts "eco: $clocked clock pins joined to their trees"
 
 # buffers below the new clock gates
-# A new gate's registers hang on buffers of their own, eight to a buffer, in groups along the
-# rows. Driven straight from the gate, 16 registers had a clock slew of 342 ps, over the limit.
+# A new gate's registers hang on buffers of their own, at most eight to a buffer, in groups
+# along the rows. Driven straight from the gate, six registers had a clock slew of 342 ps, over
+# the limit, because the clock gate is the weakest one that the flow allows.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set buffers 0
 foreach entry $gates_first {
@@ -133,11 +134,12 @@ foreach entry $gates_first {
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach term [$gated getITerms] {
-        if {[$term isInputSignal]} {
+        if {![$term isOutputSignal]} {
             lappend sinks [list $term {*}[centre [$term getInst]]]
         }
     }
-    if {[llength $sinks] <= 8} continue
+    if {[llength $sinks] == 0} continue
+    $gated setSigType CLOCK
     set sinks [lsort -integer -index 1 [lsort -integer -index 2 $sinks]]
     for {set first 0} {$first < [llength $sinks]} {incr first 8} {
         set group [lrange $sinks $first [expr {$first + 7}]]
