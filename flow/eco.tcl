@@ -102,6 +102,24 @@ repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+
+# frozen paths short of the hold margin
+# A frozen register whose clock arrival moved can lose hold on a path of frozen cells, which
+# repair may not touch. The net into each such endpoint is opened, so that a hold buffer can go
+# on it, and closed again with the others below.
+set opened 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $::env(HOLD_MARGIN)] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [$path_end pin]]]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr opened
+    }
+}
+puts "eco: $opened frozen nets opened to hold repair"
+if {$opened > 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+}
 detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 foreach {name status} $statuses {

@@ -97,7 +97,37 @@ foreach entry $eco_clocks {
         lappend others $entry
     }
 }
+
+# New gates move to the middle of their registers, so that the weak gate drives a short net.
+# Placed by their enables, some drove 15 fF of wire with a clock slew of 234 ps.
+set leaf_new_names {}
+foreach entry $gates_first {
+    set gate_name [lindex $entry 0]
+    set x 0
+    set y 0
+    set count 0
+    foreach other $others {
+        lassign [lindex $other 1] kind source
+        if {$kind ne "newgate" || $source ne $gate_name} continue
+        lassign [centre [$block findInst [lindex $other 0]]] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        incr count
+    }
+    if {$count == 0} continue
+    set gate [$block findInst $gate_name]
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    dict set leaf_new_names $gate_name 1
+}
+
+# Registers and gates of an existing clock join no existing leaf. Each leaf that is nearest to
+# some of them gets a new buffer of its driver's kind, fed from the driver's input net and placed
+# beside it, and they hang on that. The frozen registers then keep their clock arrival. Joined
+# straight to a leaf, six new registers slowed a BUFx4f leaf by 13 ps, and a frozen scan path
+# kept only 0.8 ps of hold at the fast corner. A leaf that a clock gate drives directly feeds
+# the new buffer itself.
 set clocked 0
+set sinks_by_leaf {}
 foreach entry [concat $gates_first $others] {
     lassign $entry name reference
     set inst [$block findInst $name]
@@ -109,19 +139,57 @@ foreach entry [concat $gates_first $others] {
     }
     set root [clock_root_net $reference]
     if {[lindex $reference 0] eq "newgate"} {
-        set leaf $root
+        $term connect $root
+        lappend touched_nets [$root getName]
     } else {
         set key [$root getName]
         if {![dict exists $clock_leaves $key]} {
             dict set clock_leaves $key [tree_leaves $root]
         }
         set leaf [nearest_leaf [dict get $clock_leaves $key] $inst]
+        dict lappend sinks_by_leaf [$leaf getName] $term
     }
-    $term connect $leaf
-    lappend touched_nets [$leaf getName]
     incr clocked
 }
 puts "eco: $clocked clock pins joined to their trees"
+
+# buffers beside the leaves
+set leaf_buffers 0
+dict for {leaf_name terms} $sinks_by_leaf {
+    set leaf [$block findNet $leaf_name]
+    set driver_inst [[net_driver $leaf] getInst]
+    set master [$driver_inst getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+        set feed [[$driver_inst findITerm A] getNet]
+    } else {
+        set feed $leaf
+        set master [$db findMaster BUFx4_ASAP7_75t_R]
+    }
+    lassign [centre $driver_inst] x y
+    for {set first 0} {$first < [llength $terms]} {incr first 12} {
+        set name eco_leaf_buffer_$leaf_buffers
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block eco_leaf_$leaf_buffers]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach term [lrange $terms $first [expr {$first + 11}]] {
+            $term connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend eco_new_cells $buffer
+        dict set new_names $name 1
+        dict set leaf_new_names $name 1
+        lappend touched_nets [$net getName]
+        incr leaf_buffers
+    }
+    lappend touched_nets [$feed getName]
+}
+if {$leaf_buffers > 0} {
+    legalize_new $leaf_new_names
+}
+puts "eco: $leaf_buffers clock buffers beside [dict size $sinks_by_leaf] leaves"
 
 # buffers below the new clock gates
 # A new gate's registers hang on buffers of their own, at most eight to a buffer, in groups
