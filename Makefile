@@ -97,11 +97,11 @@ model-test:
 bench:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(BENCH_THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-# CI: the bench runs beside the flow, and the checks of the routed layout side by side, each at
-# its own fixed thread count.
+# CI: the bench runs beside the flow and the ECO's bench, and the checks of the routed layouts
+# side by side, each at its own fixed thread count.
 test:
 	$(MAKE) model-test unit-targets
-	$(MAKE) -j 2 bench BENCH_THREADS=4 route THREADS=8
+	$(MAKE) -j 2 bench BENCH_THREADS=4 eco-bench THREADS=8
 	$(MAKE) check-floorplan check-route
 	$(MAKE) -j 6 equiv equiv-probe gate-sim final early eco-test THREADS=4
 

@@ -98,8 +98,8 @@ signoff-eco: $(ECO_TREE)/.patched eco-final eco-handoff
 	    || status=1; \
 	exit $$status
 
-# what CI runs after the frozen flow's routing
-eco-test: unit-eco-moves eco-final eco-moves eco-equiv eco-bench eco-early
+# what CI runs after the ECO's bench
+eco-test: unit-eco-moves eco-final eco-moves eco-equiv eco-early
 
 $(ECO_SYNTH_DIR) $(ECO_DIR) $(ECO_GDS_DIR):
 	mkdir -p $@
