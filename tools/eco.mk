@@ -6,7 +6,9 @@ ECO_RUN_ENV = ROUTE_DB=$(ROUTE_DB) RESULTS_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_LOGIC)
 .PHONY: eco-equiv eco-scan-shift
 
 # synthesis of the patched RTL, with the frozen script and settings
-$(ECO_NETLIST): $(ECO_TREE)/.patched | $(ECO_SYNTH_DIR)
+# The copy is made again whenever a tracked file changes, but the folder is named by the content
+# of the patch and of the synthesis inputs, so the copy is only an order prerequisite.
+$(ECO_NETLIST): | $(ECO_TREE)/.patched $(ECO_SYNTH_DIR)
 	cd $(ECO_TREE) && SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" \
 	    $(SYNTH) tools/synth.tcl > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 \
 	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
