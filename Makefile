@@ -121,11 +121,21 @@ bumps: final
 	$(PYTHON) scripts/bump_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def signoff/$(DESIGN_NAME).bumps.toml
 
 # The whole sign-off run needs about 36 GB, so it runs alone with four jobs. Our own checks
-# run first, then the ECO's, and a miss in any fails the target once all have run.
+# run first, then the ECO's, and a miss in any fails the target once all have run. Each run
+# writes its figures into runs/signoff.csv. A release run compares them with the committed
+# record instead, so it needs a recorded run of each design first.
+SIGNOFF_FLAGS ?= --record
+ECO_SIGNOFF_FLAGS ?= --record
+
+.PHONY: release
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
+
 signoff: final bumps handoff integration-tables
 	status=0; \
 	$(MAKE) check-route equiv gate-sim || status=1; \
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 --record --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 

@@ -91,11 +91,17 @@ eco-early: $(ECO_TREE)/.patched eco-final
 	    --out $(abspath $(ECO_STAGES))/signoff/early
 
 # the ECO's own checks and its whole sign-off run, after the frozen design's
+# A recorded run writes the copy's runs/signoff.csv, and its rows of the ECO replace the
+# project's.
 signoff-eco: $(ECO_TREE)/.patched eco-final eco-handoff
 	status=0; \
 	$(MAKE) unit-eco-moves eco-moves eco-equiv || status=1; \
-	cd $(ECO_TREE) && signoff run signoff/$(ECO_NAME).toml -j 4 --record --out $(abspath $(ECO_STAGES))/signoff/full \
-	    || status=1; \
+	(cd $(ECO_TREE) && signoff run signoff/$(ECO_NAME).toml -j 4 $(ECO_SIGNOFF_FLAGS) \
+	    --out $(abspath $(ECO_STAGES))/signoff/full) || status=1; \
+	case "$(ECO_SIGNOFF_FLAGS)" in *--record*) \
+	    { grep -v "^$(ECO_NAME)," runs/signoff.csv; grep "^$(ECO_NAME)," $(ECO_TREE)/runs/signoff.csv; } \
+	        > $(ECO_STAGES)/signoff.csv && cp $(ECO_STAGES)/signoff.csv runs/signoff.csv || status=1;; \
+	esac; \
 	exit $$status
 
 # what CI runs after the ECO's bench
