@@ -611,3 +611,39 @@ hard placement blockage, because the placer and the legalizer both filled a
 soft one, and the ECO removes it before it places its cells. The ring-side
 registers use the spare cells near the ring node. Both figures are estimates
 until the ECO is synthesized.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the frozen script. A comparison of the
+two netlists finds the compare points that the patch changes (489 of them),
+and the fan-in cones of those points that the routed database lacks are
+copied into it: 577 gates, 288 registers and 24 clock gates, with 128 gates
+of the replaced cones left dead and removed. Each new cell goes to the mean
+place of its neighbours, the select and the multiplier's new input land in
+the reserve beside the kernel-spectra macro, and the legalizer moves only new
+cells, with every frozen cell locked.
+
+The clocks of the new registers are built so that no frozen register sees a
+different clock arrival. A new register never joins an existing leaf of the
+tree. Joined that way in a first version, six new registers slowed a BUFx4f
+leaf by 13 ps, and a frozen scan path kept only 0.8 ps of hold at the fast
+corner. Each leaf that lies nearest to new registers gets a new buffer of its
+driver's kind instead, fed from the same net as the driver and placed beside
+it, and the new registers hang on that buffer, at most 12 to a buffer. Its
+input adds about 0.6 fF to a net that already drives buffers. A new clock
+gate sits in the middle of its registers and drives them through buffers of
+eight registers each, because the ICGx1 is too weak for a long net (its
+output slew was 234 ps when the gate was placed by its enable).
+
+Repair then sizes and buffers only new cells and the nets that touch them,
+with the frozen cells marked don't-touch. Hold is repaired at both corners
+with the 10 ps margin of the section Hold margin. A frozen register whose
+clock moved by a picosecond or two can still lose hold on a path of frozen
+cells only, so the net into each endpoint that stays under the margin is
+opened to repair for one more hold pass. On the closing layout that was one
+net, the scan input of ``u_config_cdc.step[14]``. The changed nets lose their
+wires and are routed again incrementally, then the fill returns.
+``scripts/check_eco_moves.py`` compares the ECO's DEF with the frozen one and
+counts every frozen cell that moved, changed master or went away, the dead
+gates of the replaced cones among them, against 3% of the frozen cells.

@@ -7,19 +7,22 @@ ideal clocks, and routed figures are from extracted wires with the clock
 trees, with hold at the fast corner. Overflow is the last global route's, in
 tracks, and DRC the router's own count.
 
-=====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
-run    commit   stage        LANES  cells    area um2    WNS ps   TNS   hold    overflow  DRC
-=====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
-r01    64decad  synthesis    2      193,441  62,681      -56      n/a   n/a     n/a       n/a
-r01    64decad  synthesis    1      97,432   32,044      -53      n/a   n/a     n/a       n/a
-r02    e95a170  placement    1      101,904  52,025      +37.4    0     +23.4   n/a       n/a
-r03    e2f9ee9  route, GDS   1      116,320  52,025      +10.5    0     +5.5    1         0
-r04    e2f9ee9  sign-off     1      116,320  52,025      -393     n/a   -252    n/a       n/a
-r05    5d90dca  route, GDS   1      117,118  53,024      +12.6    0     +1.7    1         0
-r05    5d90dca  sign-off     1      117,118  53,024      +18.4    0     +0.06   n/a       0
-r06    74300e4  route, GDS   1      121,564  53,024      +11.3    0     +12.9   0         0
-r06    74300e4  sign-off     1      121,564  53,024      +15.7    0     +9.3    n/a       0
-=====  =======  ===========  =====  =======  ==========  =======  ====  ======  ========  ===
+=====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
+run    commit   stage          LANES  cells    area um2    WNS ps   TNS   hold    overflow  DRC
+=====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
+r01    64decad  synthesis      2      193,441  62,681      -56      n/a   n/a     n/a       n/a
+r01    64decad  synthesis      1      97,432   32,044      -53      n/a   n/a     n/a       n/a
+r02    e95a170  placement      1      101,904  52,025      +37.4    0     +23.4   n/a       n/a
+r03    e2f9ee9  route, GDS     1      116,320  52,025      +10.5    0     +5.5    1         0
+r04    e2f9ee9  sign-off       1      116,320  52,025      -393     n/a   -252    n/a       n/a
+r05    5d90dca  route, GDS     1      117,118  53,024      +12.6    0     +1.7    1         0
+r05    5d90dca  sign-off       1      117,118  53,024      +18.4    0     +0.06   n/a       0
+r06    74300e4  route, GDS     1      121,564  53,024      +11.3    0     +12.9   0         0
+r06    74300e4  sign-off       1      121,564  53,024      +15.7    0     +9.3    n/a       0
+r07    2cc6749  sign-off       1      121,564  53,024      +15.7    0     +9.3    n/a       0
+r07    2cc6749  ECO, route     1      123,032  53,024      +2.9     0     +11.5   0         0
+r07    2cc6749  ECO sign-off   1      123,032  53,024      +8.8     0     +9.3    n/a       0
+=====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
 for placement. The synthesis WNS is the clock miss that synthesis estimates
@@ -29,8 +32,10 @@ Records: r01 is "First synthesis" (cell count and the number of lanes), r02
 is "Placement of the one-lane block" (floorplan and placed timing), r03 is
 "First route" (scan, clock trees, routing and GDS), r04 is "First sign-off
 run" and r05 is "First full pass" (the first whole sign-off run that
-finished, at RTL freeze) and r06 is "Closing run" (the denser grid, hold
-at both corners and the lockup bound, signed off by one ``make signoff``). The r04
+finished, at RTL freeze) r06 is "Closing run" (the denser grid, hold
+at both corners and the lockup bound, signed off by one ``make signoff``) and
+r07 is "Release run" (the ECO's clocks and hold, and both designs through one
+``make signoff``). The r04
 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
@@ -43,3 +48,10 @@ sign-off DRC deck's count. The area there is the frozen core.
 The r06 rows come from the ``make signoff`` run of a fresh clone of commit
 74300e4. Its route row is the flow's own report and its sign-off row the
 sign-off command's worst setup (``func``, SS) and hold (``func``, FF).
+
+The r07 rows come from the release run, ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 2cc6749 (run record
+"Release run"). The frozen design's layout there is byte for byte the one of
+r06, so only its sign-off row is repeated. The ECO route row is the ECO
+stage's own extracted timing on the frozen database, and the ECO sign-off row
+the sign-off command's worst setup and hold of the ECO configuration.
