@@ -3,7 +3,7 @@
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 ECO_RUN_ENV = ROUTE_DB=$(ROUTE_DB) RESULTS_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_LOGIC)
 
-.PHONY: eco-equiv eco-scan-shift
+.PHONY: eco-equiv eco-gate-sim eco-scan-shift eco-reset-x
 
 # synthesis of the patched RTL, with the frozen script and settings
 # The copy is made again whenever a tracked file changes, but the folder is named by the content
@@ -74,3 +74,10 @@ eco-scan-shift: $(ECO_DB)
 	mkdir -p $(ECO_DIR)/gatesim
 	$(PYTHON) scripts/gate_sim.py chains $(ECO_DIR)/chains.tsv $(ECO_DIR)/gatesim/scan_chains.svh
 	$(MAKE) scan-shift GATESIM_DIR=$(ECO_DIR)/gatesim GATESIM_NETLIST=$(ECO_ROUTED_NETLIST)
+
+# four-state reset from X on the ECO's netlist, with the frozen flow's testbench
+eco-reset-x: $(ECO_DB)
+	mkdir -p $(ECO_DIR)/gatesim
+	$(MAKE) reset-x GATESIM_DIR=$(ECO_DIR)/gatesim GATESIM_NETLIST=$(ECO_ROUTED_NETLIST)
+
+eco-gate-sim: eco-scan-shift eco-reset-x
