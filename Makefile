@@ -134,7 +134,7 @@ release:
 
 signoff: final bumps handoff integration-tables
 	status=0; \
-	$(MAKE) check-route equiv gate-sim || status=1; \
+	$(MAKE) -k check-route equiv gate-sim || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status

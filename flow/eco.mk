@@ -40,7 +40,7 @@ ECO_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/l
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
               $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))
 
-.PHONY: eco-tree eco-synth eco eco-gds eco-final eco-moves eco-bench eco-early unit-eco-moves eco-test signoff-eco
+.PHONY: eco-tree eco-synth eco eco-gds eco-final eco-moves eco-check-route eco-bench eco-early unit-eco-moves eco-test signoff-eco
 
 eco-tree: $(ECO_TREE)/.patched
 
@@ -78,6 +78,10 @@ eco-final: $(ECO_GDS) final
 eco-moves: $(ECO_DB)
 	$(PYTHON) scripts/check_eco_moves.py $(ROUTED_DEF) $(ECO_DEF) --lef $(ECO_LEF)
 
+# the targets that sign-off does not measure, on the ECO's layout and its timing session
+eco-check-route: $(ECO_DB)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py $(ECO_DIR) eco.log timing.log
+
 unit-eco-moves:
 	$(MAKE) -C tests/unit/eco_moves
 
@@ -95,7 +99,7 @@ eco-early: $(ECO_TREE)/.patched eco-final
 # project's.
 signoff-eco: $(ECO_TREE)/.patched eco-final eco-handoff
 	status=0; \
-	$(MAKE) unit-eco-moves eco-moves eco-equiv || status=1; \
+	$(MAKE) -k unit-eco-moves eco-moves eco-check-route eco-equiv eco-gate-sim || status=1; \
 	(cd $(ECO_TREE) && signoff run signoff/$(ECO_NAME).toml -j 4 $(ECO_SIGNOFF_FLAGS) \
 	    --out $(abspath $(ECO_STAGES))/signoff/full) || status=1; \
 	case "$(ECO_SIGNOFF_FLAGS)" in *--record*) \
@@ -105,7 +109,7 @@ signoff-eco: $(ECO_TREE)/.patched eco-final eco-handoff
 	exit $$status
 
 # what CI runs after the ECO's bench
-eco-test: unit-eco-moves eco-final eco-moves eco-equiv eco-early
+eco-test: unit-eco-moves eco-final eco-moves eco-check-route eco-equiv eco-early
 
 $(ECO_SYNTH_DIR) $(ECO_DIR) $(ECO_GDS_DIR):
 	mkdir -p $@

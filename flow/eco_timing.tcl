@@ -52,3 +52,7 @@ foreach name [split [string trim [read $listing]] "\n"] {
 }
 close $listing
 puts "eco_timing: through the new cells, setup [format %.1f $worst_setup] ps, hold [format %.1f $worst_hold] ps"
+
+# clock arrivals at the port registers and the memories
+set stage eco_timing
+source flow/clock_report.tcl

@@ -422,7 +422,7 @@ def check_m7(design):
 def check_clocks(log, design, log_error):
     arrivals = {}
     for label, mean, low, high, pins in re.findall(
-            r"^route: (.+?) clock arrival mean (-?[0-9.]+) ps, (-?[0-9.]+) to (-?[0-9.]+) ps over (\d+) pins$",
+            r"^\w+: (.+?) clock arrival mean (-?[0-9.]+) ps, (-?[0-9.]+) to (-?[0-9.]+) ps over (\d+) pins$",
             log or "", re.M):
         arrivals[label] = (float(mean), float(low), float(high), int(pins))
     for label, item in ARRIVAL_GROUPS.items():
@@ -431,7 +431,7 @@ def check_clocks(log, design, log_error):
         if log is None:
             problem = log_error
         elif found is None:
-            problem = "route.log has no clock arrival for the %s" % label
+            problem = "the stage's log has no clock arrival for the %s" % label
         elif not found[1] <= found[0] <= found[2] or found[3] < 1:
             problem = "the %s arrival does not add up" % label
         elif label in MACRO_PINS and design is None:
@@ -456,9 +456,10 @@ def check_clocks(log, design, log_error):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_targets.py ROUTE_DIR")
+    if len(sys.argv) < 2:
+        sys.exit("usage: check_targets.py ROUTE_DIR [LOG ...]")
     folder = sys.argv[1]
+    log_names = sys.argv[2:] or ["route.log"]
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
 
     # inputs
@@ -484,7 +485,7 @@ def main():
         design = None
     log_error = None
     try:
-        log = read_text(os.path.join(folder, "route.log"))
+        log = "".join(read_text(os.path.join(folder, name)) for name in log_names)
     except Unreadable as error:
         log, log_error = None, str(error)
 

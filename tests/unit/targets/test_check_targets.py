@@ -15,9 +15,10 @@ ITEM = re.compile(r"^check_targets: (\S+) (\S+) (\S+) (PASS|FAIL|INFO)$", re.M)
 CHECKED = {"slvt", "utilization", "m7_reserved_tracks", "clk_port_spread", "ring_clk_port_spread"}
 
 
-def run(folder):
+def run(folder, *logs):
     environment = dict(os.environ, PLATFORM_DIR=CASES)
-    result = subprocess.run([sys.executable, SCRIPT, folder], capture_output=True, text=True, env=environment)
+    result = subprocess.run([sys.executable, SCRIPT, folder, *logs], capture_output=True, text=True,
+                            env=environment)
     items = {name: (figure, limit, verdict) for name, figure, limit, verdict in ITEM.findall(result.stdout)}
     return result.returncode, items, result.stdout
 
@@ -136,6 +137,23 @@ def test_cell_count_disagreeing_with_the_log_fails(clean):
 def test_missing_route_log_fails(clean):
     os.remove(clean / "route.log")
     code, items, _ = run(str(clean))
+    assert code == 1
+    assert failed(items)
+
+
+def test_logs_named_by_the_caller_pass(clean):
+    text = (clean / "route.log").read_text()
+    os.remove(clean / "route.log")
+    cells = "".join(line for line in text.splitlines(True) if line.startswith("cells:"))
+    (clean / "eco.log").write_text(cells)
+    (clean / "timing.log").write_text(text.replace(cells, "").replace("route: ", "eco_timing: "))
+    code, items, output = run(str(clean), "eco.log", "timing.log")
+    assert code == 0, output
+    assert CHECKED <= {name for name, (_, _, verdict) in items.items() if verdict == "PASS"}
+
+
+def test_missing_named_log_fails(clean):
+    code, items, _ = run(str(clean), "route.log", "timing.log")
     assert code == 1
     assert failed(items)
 
