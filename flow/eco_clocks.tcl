@@ -120,14 +120,18 @@ foreach entry $gates_first {
     dict set leaf_new_names $gate_name 1
 }
 
-# Registers and gates of an existing clock join no existing leaf. Each leaf that is nearest to
-# some of them gets a new buffer of its driver's kind, fed from the driver's input net and placed
-# beside it, and they hang on that. The frozen registers then keep their clock arrival. Joined
-# straight to a leaf, six new registers slowed a BUFx4f leaf by 13 ps, and a frozen scan path
-# kept only 0.8 ps of hold at the fast corner. A leaf that a clock gate drives directly feeds
-# the new buffer itself.
 set clocked 0
-set sinks_by_leaf {}
+
+# Registers of an existing clock join no existing leaf. They hang on new buffers of the leaf
+# driver's kind, fed from the driver's input net, so that the frozen registers keep their arrival
+# and the new ones arrive with them. Joined straight to a leaf, six new registers slowed a BUFx4f
+# leaf by 13 ps, and a frozen scan path kept only 0.8 ps of hold at the fast corner. Every new
+# buffer loads that input net, and a buffer for each leaf made whole subtrees of the ring clock up
+# to 18 ps later. The registers under one input net now share buffers, in groups of eight
+# neighbours. A leaf that a clock gate drives directly feeds the new buffer itself.
+set sinks_by_feed {}
+set master_by_feed {}
+set drivers_by_feed {}
 foreach entry [concat $gates_first $others] {
     lassign $entry name reference
     set inst [$block findInst $name]
@@ -138,25 +142,17 @@ foreach entry [concat $gates_first $others] {
         lappend touched_nets [$old getName]
     }
     set root [clock_root_net $reference]
+    incr clocked
     if {[lindex $reference 0] eq "newgate"} {
         $term connect $root
         lappend touched_nets [$root getName]
-    } else {
-        set key [$root getName]
-        if {![dict exists $clock_leaves $key]} {
-            dict set clock_leaves $key [tree_leaves $root]
-        }
-        set leaf [nearest_leaf [dict get $clock_leaves $key] $inst]
-        dict lappend sinks_by_leaf [$leaf getName] $term
+        continue
     }
-    incr clocked
-}
-puts "eco: $clocked clock pins joined to their trees"
-
-# buffers beside the leaves
-set leaf_buffers 0
-dict for {leaf_name terms} $sinks_by_leaf {
-    set leaf [$block findNet $leaf_name]
+    set key [$root getName]
+    if {![dict exists $clock_leaves $key]} {
+        dict set clock_leaves $key [tree_leaves $root]
+    }
+    set leaf [nearest_leaf [dict get $clock_leaves $key] $inst]
     set driver_inst [[net_driver $leaf] getInst]
     set master [$driver_inst getMaster]
     if {[regexp {^BUF} [$master getName]]} {
@@ -165,18 +161,61 @@ dict for {leaf_name terms} $sinks_by_leaf {
         set feed $leaf
         set master [$db findMaster BUFx4_ASAP7_75t_R]
     }
-    lassign [centre $driver_inst] x y
-    for {set first 0} {$first < [llength $terms]} {incr first 12} {
+    set feed_name [$feed getName]
+    dict lappend sinks_by_feed $feed_name [list $term {*}[centre $inst]]
+    dict set master_by_feed $feed_name $master
+    dict lappend drivers_by_feed $feed_name $driver_inst
+}
+puts "eco: $clocked clock pins joined to their trees"
+
+# buffers beside the leaves
+# Each buffer stands beside the leaf driver nearest its registers, where the input net already
+# runs.
+set group_size 8
+set leaf_buffers 0
+dict for {feed_name sinks} $sinks_by_feed {
+    set feed [$block findNet $feed_name]
+    set master [dict get $master_by_feed $feed_name]
+    set drivers [lsort -unique [dict get $drivers_by_feed $feed_name]]
+    set sinks [lsort -integer -index 1 [lsort -integer -index 2 $sinks]]
+    while {[llength $sinks] > 0} {
+        lassign [lindex $sinks 0] seed seed_x seed_y
+        set ranked {}
+        foreach sink $sinks {
+            lappend ranked [list [expr {abs([lindex $sink 1] - $seed_x) + abs([lindex $sink 2] - $seed_y)}] $sink]
+        }
+        set ranked [lsort -integer -index 0 $ranked]
+        set group [lmap entry [lrange $ranked 0 [expr {$group_size - 1}]] {lindex $entry 1}]
+        set sinks [lmap entry [lrange $ranked $group_size end] {lindex $entry 1}]
+        set sinks [lsort -integer -index 1 [lsort -integer -index 2 $sinks]]
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        set place ""
+        set place_distance inf
+        foreach driver $drivers {
+            lassign [centre $driver] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $place_distance} {
+                set place [list $driver_x $driver_y]
+                set place_distance $distance
+            }
+        }
         set name eco_leaf_buffer_$leaf_buffers
         set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block eco_leaf_$leaf_buffers]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
-        foreach term [lrange $terms $first [expr {$first + 11}]] {
-            $term connect $net
+        foreach sink $group {
+            [lindex $sink 0] connect $net
         }
-        $buffer setLocation $x $y
+        $buffer setLocation {*}$place
         $buffer setPlacementStatus PLACED
         lappend eco_new_cells $buffer
         dict set new_names $name 1
@@ -184,12 +223,12 @@ dict for {leaf_name terms} $sinks_by_leaf {
         lappend touched_nets [$net getName]
         incr leaf_buffers
     }
-    lappend touched_nets [$feed getName]
+    lappend touched_nets $feed_name
 }
-if {$leaf_buffers > 0} {
+if {[dict size $leaf_new_names] > 0} {
     legalize_new $leaf_new_names
 }
-puts "eco: $leaf_buffers clock buffers beside [dict size $sinks_by_leaf] leaves"
+puts "eco: $leaf_buffers clock buffers on [dict size $sinks_by_feed] nets above the leaves"
 
 # buffers below the new clock gates
 # A new gate's registers hang on buffers of their own, at most eight to a buffer, in groups
