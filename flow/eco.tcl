@@ -98,7 +98,10 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
 }
 global_route -start_incremental
-repair_design
+
+# Slew on global routes reads low. A new scan net at 357 ps after extraction, against the limit
+# of 320 ps, was left alone here, so repair keeps a margin.
+repair_design -slew_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again

@@ -15,6 +15,7 @@ report_worst_slack -max >> $reports/timing.txt
 report_worst_slack -min >> $reports/timing.txt
 report_tns -min >> $reports/timing.txt
 report_check_types -violators > $reports/limits.txt
+puts "eco_timing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 report_clock_skew > $reports/skew.txt
 report_checks -path_delay max -group_path_count 10 -format end > $reports/setup.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/setup.txt
