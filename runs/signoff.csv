@@ -22,7 +22,7 @@ augite_cfr_eco,bench_pass_gap_cycles,1081
 augite_cfr_eco,bench_symbol_cycles,20284
 augite_cfr_eco,bench_workload_end_ns,105961
 augite_cfr_eco,bench_workload_start_ns,67737
-augite_cfr_eco,cell_area_um2,19938.4
+augite_cfr_eco,cell_area_um2,19934.9
 augite_cfr_eco,core_area_um2,53024.2
 augite_cfr_eco,die_area_um2,54032.2
 augite_cfr_eco,excepted_endpoints,1780
@@ -30,8 +30,8 @@ augite_cfr_eco,exceptions,32
 augite_cfr_eco,hold_slack_ns,0.009343
 augite_cfr_eco,max_delays_ns,8.709
 augite_cfr_eco,period_ns,0.709
-augite_cfr_eco,power_mw,144.531
-augite_cfr_eco,setup_slack_ns,0.008769
+augite_cfr_eco,power_mw,144.536
+augite_cfr_eco,setup_slack_ns,0.011833
 augite_cfr_eco,synth_cells,97390
 augite_cfr_eco,timed_endpoints,110262
-augite_cfr_eco,wire_length_um,656945
+augite_cfr_eco,wire_length_um,656815
