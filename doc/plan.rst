@@ -624,17 +624,27 @@ place of its neighbours, the select and the multiplier's new input land in
 the reserve beside the kernel-spectra macro, and the legalizer moves only new
 cells, with every frozen cell locked.
 
-The clocks of the new registers are built so that no frozen register sees a
-different clock arrival. A new register never joins an existing leaf of the
+The clocks of the new registers are built to move the frozen registers'
+clock arrivals as little as possible. A new register never joins an existing leaf of the
 tree. Joined that way in a first version, six new registers slowed a BUFx4f
 leaf by 13 ps, and a frozen scan path kept only 0.8 ps of hold at the fast
-corner. Each leaf that lies nearest to new registers gets a new buffer of its
-driver's kind instead, fed from the same net as the driver and placed beside
-it, and the new registers hang on that buffer, at most 12 to a buffer. Its
-input adds about 0.6 fF to a net that already drives buffers. A new clock
+corner. Each new register finds its nearest leaf, and the registers whose
+leaves share a driver input net hang on new buffers of the leaf driver's kind,
+fed from that input net, eight neighbouring registers to a buffer. Each such
+buffer stands beside the leaf driver nearest to its registers, where the
+input net already runs. Every new buffer adds its input to that net, so they
+are shared. With one buffer beside every leaf, 22 of them sat on the two
+ring-clock nets above the ring node's leaves, and the frozen flops below
+those nets took their clock up to 18 ps late (run record "Ring clock spread
+in the ECO"). Shared, they delay those flops by 5 to 8 ps. A new clock
 gate sits in the middle of its registers and drives them through buffers of
 eight registers each, because the ICGx1 is too weak for a long net (its
-output slew was 234 ps when the gate was placed by its enable).
+output slew was 234 ps when the gate was placed by its enable). The gate
+takes its clock from a new buffer at leaf level, so its registers arrive 80
+to 130 ps after the rest of the tree. Timing meets with that, but the clock
+skew figure of the sign-off report rises from 28 ps to about 145 ps. Taking
+the gates' clock higher in the tree slowed the frozen subtrees below it and
+cost a port register its hold, so we kept the gates at leaf level.
 
 Repair then sizes and buffers only new cells and the nets that touch them,
 with the frozen cells marked don't-touch. Hold is repaired at both corners

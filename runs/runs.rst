@@ -22,6 +22,10 @@ r06    74300e4  sign-off       1      121,564  53,024      +15.7    0     +9.3  
 r07    2cc6749  sign-off       1      121,564  53,024      +15.7    0     +9.3    n/a       0
 r07    2cc6749  ECO, route     1      123,032  53,024      +2.9     0     +11.5   0         0
 r07    2cc6749  ECO sign-off   1      123,032  53,024      +8.8     0     +9.3    n/a       0
+r08    a02d248  sign-off       1      121,564  53,024      +15.7    0     +9.3    n/a       0
+r08    a02d248  ECO sign-off   1      123,032  53,024      +8.8     0     +9.3    n/a       0
+r08    03caa12  ECO, route     1      123,014  53,024      +5.7     0     +12.9   0         0
+r08    03caa12  ECO sign-off   1      123,014  53,024      +11.8    0     +9.3    n/a       0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -35,7 +39,8 @@ run" and r05 is "First full pass" (the first whole sign-off run that
 finished, at RTL freeze) r06 is "Closing run" (the denser grid, hold
 at both corners and the lockup bound, signed off by one ``make signoff``) and
 r07 is "Release run" (the ECO's clocks and hold, and both designs through one
-``make signoff``). The r04
+``make signoff``) and r08 is "Ring clock spread in the ECO" (both designs at
+the release bars, and the ECO's clock buffers shared). The r04
 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
@@ -55,3 +60,8 @@ SIGNOFF_FLAGS=--release`` in a fresh clone of commit 2cc6749 (run record
 r06, so only its sign-off row is repeated. The ECO route row is the ECO
 stage's own extracted timing on the frozen database, and the ECO sign-off row
 the sign-off command's worst setup and hold of the ECO configuration.
+
+The r08 rows at a02d248 come from ``make release`` in a fresh clone, where
+both designs passed at the release bars with the figures of r07, and the
+ECO missed the target check's ring clock spread. The rows at 03caa12 are the
+ECO stage's own timing and the ECO's recorded sign-off run after the fix.
