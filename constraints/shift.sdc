@@ -63,10 +63,14 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # crossings between clk and ring_clk
 # Every flop takes its scan input in this mode, so the functional crossings carry no data.
 # Their hold checks are cut as in func, because the small ring_clk tree reaches its flops
-# about 250 ps ahead of the clk tree. Setup stays timed on the 10 ns clocks.
+# about 250 ps ahead of the clk tree. Each handshake's request and acknowledge are cut to
+# their own synchronizer only, so that every cut path joins the two clocks and the scan hops
+# inside one clock stay timed. Setup stays timed on the 10 ns clocks.
 set_false_path -hold -from [get_cells {u_config_cdc.hold* u_table_cdc.hold*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_status_cdc.hold*}] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_cells {u_config_cdc.request* u_table_cdc.request* u_status_cdc.request*}] \
-    -to [get_cells {u_config_cdc.u_request_sync.meta* u_table_cdc.u_request_sync.meta* u_status_cdc.u_request_sync.meta*}]
-set_false_path -hold -from [get_cells {u_config_cdc.acknowledge* u_table_cdc.acknowledge* u_status_cdc.acknowledge*}] \
-    -to [get_cells {u_config_cdc.u_acknowledge_sync.meta* u_table_cdc.u_acknowledge_sync.meta* u_status_cdc.u_acknowledge_sync.meta*}]
+set_false_path -hold -from [get_cells {u_config_cdc.request*}] -to [get_cells {u_config_cdc.u_request_sync.meta*}]
+set_false_path -hold -from [get_cells {u_config_cdc.acknowledge*}] -to [get_cells {u_config_cdc.u_acknowledge_sync.meta*}]
+set_false_path -hold -from [get_cells {u_table_cdc.request*}] -to [get_cells {u_table_cdc.u_request_sync.meta*}]
+set_false_path -hold -from [get_cells {u_table_cdc.acknowledge*}] -to [get_cells {u_table_cdc.u_acknowledge_sync.meta*}]
+set_false_path -hold -from [get_cells {u_status_cdc.request*}] -to [get_cells {u_status_cdc.u_request_sync.meta*}]
+set_false_path -hold -from [get_cells {u_status_cdc.acknowledge*}] -to [get_cells {u_status_cdc.u_acknowledge_sync.meta*}]
