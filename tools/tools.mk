@@ -45,7 +45,7 @@ $(CTS_DB): $(SCAN_DB) | $(CTS_DIR)
 	    $(PNR) -threads $(THREADS) -no_splash -exit flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	    || { tail -20 $(CTS_DIR)/cts.log; rm -f $@; exit 1; }
 	cat $(CTS_DIR)/timing.txt
-	grep -E "^(cts|cells):" $(CTS_DIR)/cts.log
+	grep -E "^(cts|cts_unbalanced|clock_tree|clock_balance|cells):" $(CTS_DIR)/cts.log
 
 # global and detailed routing, fill, extraction, a picture of the routed die and fast-corner hold
 $(ROUTE_DB): $(CTS_DB) | $(ROUTE_DIR)
