@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/libraries.tcl flow/floorplan.tcl flow/sc
 PLACE_INPUTS := flow/config.mk $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/image.tcl
 SCAN_INPUTS := flow/config.mk $(SDC_FILE) flow/libraries.tcl flow/dont_use.tcl flow/scan.tcl flow/scan_stitch.tcl
 CTS_INPUTS := flow/config.mk $(SDC_FILE) flow/corners.tcl flow/dont_use.tcl flow/test_controls.tcl flow/cts.tcl \
-              flow/clock_report.tcl flow/cells.tcl
+              flow/clock_report.tcl flow/cells.tcl flow/clock_plan.tcl flow/clock_tree.tcl flow/clock_balance.tcl
 ROUTE_INPUTS := flow/config.mk $(SDC_FILE) flow/corners.tcl flow/dont_use.tcl flow/test_controls.tcl flow/route.tcl \
                 flow/clock_report.tcl flow/risk_paths.tcl flow/cells.tcl flow/route_image.tcl flow/fast_hold.tcl
 GDS_INPUTS := flow/gds.py
@@ -30,7 +30,7 @@ SYNTH_KEY := $(call hash,$(SYNTH_INPUTS),$(LANES) $(MACROS))
 FLOORPLAN_KEY := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY := $(call hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY) $(PLACE_DENSITY))
 SCAN_KEY := $(call hash,$(SCAN_INPUTS),$(PLACE_KEY))
-CTS_KEY := $(call hash,$(CTS_INPUTS),$(SCAN_KEY) $(HOLD_MARGIN) $(MAX_SKEW))
+CTS_KEY := $(call hash,$(CTS_INPUTS),$(SCAN_KEY) $(HOLD_MARGIN) $(MAX_SKEW) $(CLOCK_STRUCTURE))
 ROUTE_KEY := $(call hash,$(ROUTE_INPUTS),$(CTS_KEY))
 GDS_KEY := $(call hash,$(GDS_INPUTS),$(ROUTE_KEY))
 

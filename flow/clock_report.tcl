@@ -39,3 +39,43 @@ report_arrivals "port registers" $port_clock_pins
 report_arrivals "phase table" [get_pins {gen_lane*.u_lane.u_updater.u_phase.u_macro/clk}]
 report_arrivals "frame buffer" [get_pins {gen_lane*.u_lane.gen_frame*.u_frame.u_macro/clk}]
 report_arrivals "ring node" [get_pins -quiet -of_objects [get_cells -quiet u_ring_node.*] -filter {name == CLK}]
+
+# taps of the designed clk structure
+# The arrival under a tap is read at the first sink of each of its leaves.
+if {[llength [get_cells -quiet clk_root]] > 0} {
+    if {![info exists clock_taps]} {
+        source flow/clock_plan.tcl
+    }
+    set tap_means {}
+    foreach {name cell site driver region} $clock_taps {
+        set arrivals {}
+        foreach branch [get_cells -of_objects [get_nets clk_$name] -filter "name != clk_$name"] {
+            set branch_output [get_pins -of_objects $branch -filter {direction == output}]
+            foreach leaf_input [get_pins -of_objects [get_nets -of_objects $branch_output] -filter {direction == input}] {
+                set leaf [get_cells -of_objects $leaf_input]
+                set leaf_output [get_pins -quiet -of_objects $leaf -filter {direction == output}]
+                if {[llength $leaf_output] == 0} {
+                    set arrival [clock_arrival $leaf_input]
+                } else {
+                    set sink [lindex [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter {direction == input}] 0]
+                    set arrival [clock_arrival $sink]
+                }
+                if {$arrival ne ""} {
+                    lappend arrivals $arrival
+                }
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            puts "$::stage: tap $name clock arrival unknown"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend tap_means $mean
+        puts [format "%s: tap %s input %.1f ps, sinks mean %.1f ps, %.1f to %.1f ps over %d leaves" $::stage $name \
+            [clock_arrival [get_pins clk_$name/A]] $mean [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    }
+    puts [format "%s: taps' mean sink arrivals %.1f to %.1f ps, spread %.1f ps" $::stage \
+        [tcl::mathfunc::min {*}$tap_means] [tcl::mathfunc::max {*}$tap_means] \
+        [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]]
+}

@@ -29,4 +29,7 @@ export MAX_ROUTING_LAYER = M7
 # The skew bound covers the routing as well. These stages load the slow and the fast corner,
 # and the hold margin, derived in the plan, applies at both.
 export MAX_SKEW ?= 30
+
+# clk structure: designed (plan, section Clocks) or builder (the tree builder's, release 1.0)
+export CLOCK_STRUCTURE ?= builder
 export HOLD_MARGIN ?= 10

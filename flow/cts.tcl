@@ -1,4 +1,4 @@
-# Clock trees: clk from the die centre, ring_clk on its own, memories hung on the register tree
+# Clock trees and timing repair after them
 
 source flow/corners.tcl
 read_db $::env(SCAN_DB)
@@ -18,120 +18,159 @@ set stage cts
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# memory clock pins
-# The tree builder would put the memories on a macro tree of their own, clocked well ahead of
-# the registers, and hold repair would pay for that. Their clock pins are taken off before the
-# tree is built and joined to the nearest leaf of their own branch afterwards.
-set memory_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin [$inst getITerms] {
-        if {[[$pin getMTerm] getName] ni {clk rclk wclk}} continue
-        lappend memory_clocks $pin [$pin getNet]
-        $pin disconnect
+# clk tree
+# The designed structure (plan, section Clocks) builds the trunk, taps, gate copies, leaves and
+# memory buffers itself and leaves only ring_clk to the tree builder. The builder's structure,
+# that of release 1.0, grows the whole tree from a buffer at the die centre.
+if {$::env(CLOCK_STRUCTURE) eq "designed"} {
+    source flow/clock_tree.tcl
+    detailed_placement
+
+    # Trunk nets get double width and spacing on M5 and M6.
+    create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+    foreach {name cell site driver} $clock_trunk {
+        assign_ndr -ndr clock_trunk -net $driver
+        set_net_routing -layers M5-M6 [get_nets $driver]
     }
-}
 
-# root at the die centre
-# clk enters at the west edge. A kept buffer at the centre drives the whole clock, so that the
-# tree grows from there.
-set die [$block getDieArea]
-set centre [list [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}] \
-    [expr {double([$die yMin] + [$die yMax]) / 2 / $dbu}]]
-set root [insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_R -location $centre \
-    -buffer_name clk_root -net_name clk_centre]
-set_dont_touch $root
+    # ring_clk gets the tree builder's tree, and every clk net is left as built.
+    set clock_buffers [lmap size {2 3 4 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_R}]
+    set clk_tree_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [dict exists $clock_domain [$net getName]]} {
+            lappend clk_tree_nets [$net getName]
+        }
+    }
+    set_cts_config -skip_nets $clk_tree_nets
+    clock_tree_synthesis -max_skew $::env(MAX_SKEW) -buf_list $clock_buffers
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 
-clock_tree_synthesis -max_skew $::env(MAX_SKEW)
+    set stage cts_unbalanced
+    source flow/clock_report.tcl
+    source flow/clock_balance.tcl
+    detailed_placement
+    set stage cts
 
-# memories onto the tree
-# Each memory gets a buffer of its own on the leaf net of its former net's branch, behind no
-# clock gate and no inversion, whose driver is closest to the memory's clock pin. Only nets
-# that clock flops and have room under the fanout limit count as leaves. Hung straight on a
-# leaf, two memories had loaded a small buffer to 450 ps of slew.
-proc branch_leaves {net} {
-    set leaves {}
-    set nets [list $net 0]
-    while {[llength $nets] > 0} {
-        set next {}
-        foreach {net inverted} $nets {
-            set flops 0
-            set loads 0
-            foreach pin [$net getITerms] {
-                if {[$pin isOutputSignal]} continue
-                incr loads
-                set inst [$pin getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|INV)} $master]} {
-                    set out [lindex [lmap term [$inst getITerms] {
-                        expr {[$term isOutputSignal] ? [$term getNet] : [continue]}
-                    }] 0]
-                    if {$out ne "" && $out ne "NULL"} {
-                        lappend next $out [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    # The gate copies share their enables, whose nets now need buffers.
+    repair_design
+    detailed_placement
+} else {
+    # memory clock pins
+    # The tree builder would put the memories on a macro tree of their own, clocked well ahead of
+    # the registers, and hold repair would pay for that. Their clock pins are taken off before the
+    # tree is built and joined to the nearest leaf of their own branch afterwards.
+    set memory_clocks {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getName] ni {clk rclk wclk}} continue
+            lappend memory_clocks $pin [$pin getNet]
+            $pin disconnect
+        }
+    }
+
+    # root at the die centre
+    # clk enters at the west edge. A kept buffer at the centre drives the whole clock, so that the
+    # tree grows from there.
+    set die [$block getDieArea]
+    set centre [list [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}] \
+        [expr {double([$die yMin] + [$die yMax]) / 2 / $dbu}]]
+    set root [insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_R -location $centre \
+        -buffer_name clk_root -net_name clk_centre]
+    set_dont_touch $root
+
+    clock_tree_synthesis -max_skew $::env(MAX_SKEW)
+
+    # memories onto the tree
+    # Each memory gets a buffer of its own on the leaf net of its former net's branch, behind no
+    # clock gate and no inversion, whose driver is closest to the memory's clock pin. Only nets
+    # that clock flops and have room under the fanout limit count as leaves. Hung straight on a
+    # leaf, two memories had loaded a small buffer to 450 ps of slew.
+    proc branch_leaves {net} {
+        set leaves {}
+        set nets [list $net 0]
+        while {[llength $nets] > 0} {
+            set next {}
+            foreach {net inverted} $nets {
+                set flops 0
+                set loads 0
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal]} continue
+                    incr loads
+                    set inst [$pin getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^(BUF|INV)} $master]} {
+                        set out [lindex [lmap term [$inst getITerms] {
+                            expr {[$term isOutputSignal] ? [$term getNet] : [continue]}
+                        }] 0]
+                        if {$out ne "" && $out ne "NULL"} {
+                            lappend next $out [expr {[string match INV* $master] ? !$inverted : $inverted}]
+                        }
+                    } elseif {[regexp {^S?DFF|^SDF} $master]} {
+                        incr flops
                     }
-                } elseif {[regexp {^S?DFF|^SDF} $master]} {
-                    incr flops
+                }
+                if {$flops > 0 && $loads < 24 && !$inverted} {
+                    lappend leaves $net
                 }
             }
-            if {$flops > 0 && $loads < 24 && !$inverted} {
-                lappend leaves $net
+            set nets $next
+        }
+        return $leaves
+    }
+
+    proc driver_location {net} {
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set box [[$pin getInst] getBBox]
+                return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
-        set nets $next
+        return {}
     }
-    return $leaves
-}
 
-proc driver_location {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            set box [[$pin getInst] getBBox]
-            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set branches {}
+    set memory_nets {}
+    foreach {pin net} $memory_clocks {
+        set memory [$pin getInst]
+        if {[dict exists $memory_nets [$memory getName]]} {
+            $pin connect [dict get $memory_nets [$memory getName]]
+            continue
         }
-    }
-    return {}
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set branches {}
-set memory_nets {}
-foreach {pin net} $memory_clocks {
-    set memory [$pin getInst]
-    if {[dict exists $memory_nets [$memory getName]]} {
-        $pin connect [dict get $memory_nets [$memory getName]]
-        continue
-    }
-    if {![dict exists $branches [$net getName]]} {
-        dict set branches [$net getName] [branch_leaves $net]
-    }
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set best $net
-    set best_distance inf
-    foreach leaf [dict get $branches [$net getName]] {
-        set location [driver_location $leaf]
-        if {$location eq ""} continue
-        lassign $location x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+        if {![dict exists $branches [$net getName]]} {
+            dict set branches [$net getName] [branch_leaves $net]
         }
-    }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set best $net
+        set best_distance inf
+        foreach leaf [dict get $branches [$net getName]] {
+            set location [driver_location $leaf]
+            if {$location eq ""} continue
+            lassign $location x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
 
-    set name [string map {\\ {} . _ [ _ ] _} [$memory getName]]
-    set clock_buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
-    set memory_net [odb::dbNet_create $block ${name}_clock]
-    $memory_net setSigType CLOCK
-    [$clock_buffer findITerm A] connect $best
-    [$clock_buffer findITerm Y] connect $memory_net
-    $pin connect $memory_net
-    $clock_buffer setLocation $pin_x $pin_y
-    $clock_buffer setPlacementStatus PLACED
-    dict set memory_nets [$memory getName] $memory_net
-    puts "cts: [$memory getName] on [$best getName],\
-          [format %.1f [expr {$best_distance / $dbu}]] um from its driver"
+        set name [string map {\\ {} . _ [ _ ] _} [$memory getName]]
+        set clock_buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+        set memory_net [odb::dbNet_create $block ${name}_clock]
+        $memory_net setSigType CLOCK
+        [$clock_buffer findITerm A] connect $best
+        [$clock_buffer findITerm Y] connect $memory_net
+        $pin connect $memory_net
+        $clock_buffer setLocation $pin_x $pin_y
+        $clock_buffer setPlacementStatus PLACED
+        dict set memory_nets [$memory getName] $memory_net
+        puts "cts: [$memory getName] on [$best getName],\
+              [format %.1f [expr {$best_distance / $dbu}]] um from its driver"
+    }
+    detailed_placement
 }
-detailed_placement
 
 # port buffers
 # The placement's repair took the buffers off a few inputs, where sign-off wants one at every
@@ -181,9 +220,14 @@ puts "cts: before repair, setup [format %.1f [sta::worst_slack -max]] ps,\
 # timing repair
 # Hold is repaired at both corners before and after setup, because the setup repair takes back
 # moves that cost hold slack.
+set instances [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
+set instances [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+incr hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]
+puts "cts: hold repair added $hold_cells cells"
 detailed_placement
 check_placement -verbose
 

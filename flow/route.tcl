@@ -31,9 +31,14 @@ estimate_parasitics -global_routing
 puts "global_route: before repair, setup [format %.1f [sta::worst_slack -max]] ps,\
       hold [format %.1f [sta::worst_slack -min]] ps"
 repair_design
+set instances [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+set instances [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+incr hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]
+puts "global_route: hold repair added $hold_cells cells"
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion.rpt

@@ -1,0 +1,38 @@
+# clk trunk and taps of the plan (section Clocks), in microns
+
+# trunk buffers: name, cell, site, driver
+set clock_trunk {
+    clk_root    BUFx24_ASAP7_75t_L {2.0 102.0}   clk
+    clk_centre  BUFx24_ASAP7_75t_L {125.0 88.0}  clk_root
+    clk_west    BUFx24_ASAP7_75t_L {50.0 88.0}   clk_centre
+    clk_east    BUFx24_ASAP7_75t_L {200.0 88.0}  clk_centre
+}
+
+# taps: name, cell, site, driver, region that it serves (x and y ranges)
+set clock_taps {
+    west_north   BUFx24_ASAP7_75t_L {25.0 105.0}  clk_west {0 50 90 205}
+    west_south   BUFx24_ASAP7_75t_L {25.0 70.0}   clk_west {0 50 0 90}
+    second_north BUFx24_ASAP7_75t_L {75.0 105.0}  clk_west {50 100 90 205}
+    second_south BUFx24_ASAP7_75t_L {75.0 70.0}   clk_west {50 100 0 90}
+    third_north  BUFx24_ASAP7_75t_L {125.0 105.0} clk_west {100 150 90 205}
+    third_south  BUFx24_ASAP7_75t_L {125.0 70.0}  clk_east {100 150 0 90}
+    fourth_north BUFx24_ASAP7_75t_L {175.0 105.0} clk_east {150 200 90 205}
+    fourth_south BUFx24_ASAP7_75t_L {175.0 70.0}  clk_east {150 200 0 90}
+    east_north   BUFx24_ASAP7_75t_L {232.0 160.0} clk_east {200 265 135 205}
+    east_middle  BUFx24_ASAP7_75t_L {232.0 110.0} clk_east {200 265 65 135}
+    east_south   BUFx24_ASAP7_75t_L {228.0 40.0}  clk_east {200 265 0 65}
+}
+
+# branch sizes
+# A leaf buffer drives at most this many flops, and a gate or branch buffer at most this many
+# leaf buffers, memory buffers and small gates. A gate with fewer sinks than the last figure
+# is not split between taps.
+set leaf_size 20
+set branch_size 16
+set small_gate 64
+
+set leaf_cells {8 BUFx4_ASAP7_75t_R 14 BUFx6f_ASAP7_75t_R 20 BUFx8_ASAP7_75t_R}
+set small_gate_cells {4 ICGx1_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 64 ICGx5_ASAP7_75t_R}
+set branch_cell BUFx12f_ASAP7_75t_R
+set gate_cell ICGx5_ASAP7_75t_R
+set memory_cell BUFx4_ASAP7_75t_R
