@@ -259,6 +259,84 @@ became of them:
        their outputs never switch.
      - placement (spare cells placed near the updater and the ring node)
 
+Review of the clock structure of release 1.1
+---------------------------------------------
+
+The plan's section on the designed ``clk`` structure was given, with the
+requirements, the plan and the run records of release 1.0, to one reviewer,
+who worked equal-region taps, buffer sites, a stage-by-stage insertion
+budget, the late change's clock gates and the chip's balancing against the
+block's insertion through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - serious
+     - Sixteen equal regions of 65.6 x 50.5 um hold from about 540 to 2,400
+       sinks. Identical tap buffers then differ by some 23 ps at the slow
+       corner (a BUFx24 at 23 fF against 92 fF), and the ``map_`` pins, from
+       47.1 to 115.0 um, span three regions, so the port registers spread
+       over more than 21 ps.
+     - Taps where the sinks are, in the band and the east column, with the
+       north channels fed from band taps. The latest tap sets the target, and
+       lighter taps are padded to it, never a heavy one.
+     - the clock-tree and route stages' report of each tap's sink arrivals;
+       the target check of the port registers' spread (21 ps), not yet met
+       (23.2 ps in run record r09)
+   * - R19
+     - moderate
+     - Nine region centres and five northern branch points fall on memories
+       (``u_delay256_a`` and frame buffers 1, 3, 5 and 7) or in their halos,
+       so their buffers move 2 to 20 um and the tree is no longer balanced by
+       construction.
+     - Every trunk and tap buffer has a named site in the plan, each in the
+       band or the east column, clear of memories and halos.
+     - the same tap report; a placement check that no trunk buffer lies on
+       a memory or in a halo is still to be written
+   * - R20
+     - serious
+     - A 300 ps insertion target does not follow from the stages. The port
+       buffer, root and four H-tree levels take about 218 ps over 305 um at
+       36 ps a stage, a copied ICGx1 56 ps and two or three leaf levels 73 to
+       110 ps, so 347 to 383 ps.
+     - The plan's stage budget from each stage's delay at its real load,
+       with six stages below the port, LVT buffers on the trunk and the taps,
+       and ICGx5 gate copies. The bound is 340 ps, and the budget gives 320.
+     - the route stage's port-register arrival line (309.0 ps in run record
+       r09) and the target check
+   * - R21
+     - serious
+     - The ECO's 24 new clock gates hung on a tap net add about 50 fF and
+       clock every frozen register under that tap some 15 ps later, against
+       about 2 ps of the ECO's hold margin and +11.3 ps of setup in the
+       flow. Hung lower, they repeat the release 1.0 attempt that left a
+       port register 0.1 ps of hold.
+     - The frozen tree carries the ECO's clock point, a tap-level branch
+       beside the ECO reserve loaded with spare clock gates, which the ECO
+       takes. No frozen register's arrival may move by more than 2 ps.
+     - the ECO stage's report of every frozen register's arrival change and
+       the ECO's sign-off; not built yet
+   * - R22
+     - moderate
+     - The chip balanced its tree to the handed-off insertion (398.1 ps SS,
+       288.7 ps TT, 225.8 ps FF). With about 100 ps less in the block and the
+       chip's tree unchanged, a ``map_`` input at its 280 ps budget leaves
+       310 ps instead of 408 ps, and the ``cp_`` outputs change some 55 ps
+       earlier at FF, which no check in the block sees.
+     - The integration notes give the new insertion at each corner as a
+       window and say that it has moved and that the chip's tree must be
+       balanced again. Tables, SDC and Liberty are generated afresh for both
+       designs.
+     - ``make handoff`` and the integration tables of release 1.1; not done
+       while the builder's tree is the default
+
 Review of the late change
 -------------------------
 

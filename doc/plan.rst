@@ -287,21 +287,92 @@ Clock gates (the ``clock_gate`` wrapper around the ICG cell, test enable on
 frame-buffer write path when idle. The flops that drive ``map_ready``,
 ``cp_valid`` and ``ring_out_valid`` are never gated.
 
-The tree is built from the die centre with a skew bound of 30 ps. At the slow
-corner its insertion delay at the port registers is about 400 ps, over half
-the period. The path from ``clk`` to a port register (``cp_valid``) passes
-the port buffer, the root buffer at the centre (BUFx12f), two trunk levels
-(BUFx12f and BUFx16f) and seven more buffers, of which two pairs of BUFx3 and
-BUFx4f with a fanout of two only add delay. The deepest branches are those
-below the large clock gates, each a gate and up to three levels of BUFx24,
-and the tree builder pads the ungated branches to match them. So the
-insertion is set by the gated branches, not by the distance from the centre.
-On-chip variation costs 5% of the part of two clock paths that they do not
-share. The worst setup paths lie inside one transform multiplier, whose flops
-share the tree down to the last levels, so the long tree costs them little.
-A shorter tree would need the large gates split or a trunk of our own after
-RTL freeze. We keep the built tree, because every path meets timing with the
-margins below, and note the figure for the chip's own tree.
+Release 1.0 builds the ``clk`` tree with the tree builder, grown from one
+buffer at the die centre with a skew bound of 30 ps. Its insertion delay at
+the port registers is about 400 ps at the slow corner. The depth comes from a
+few clock gates with thousands of sinks each: the transform's gate alone
+drives 14,448 flops spread over the whole die, so below it the builder puts up
+to four levels, and pads every other branch to match. That tree stays in the
+flow as ``CLOCK_STRUCTURE = builder`` (the default), so that release 1.0 is
+rebuilt from its commit and from the current one alike.
+
+Designed structure
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 replaces it with a structure of our own
+(``CLOCK_STRUCTURE = designed``), built by ``flow/clock_tree.tcl`` from the
+sites in ``flow/clock_plan.tcl``. Every sink passes the same six stages:
+
+=========  ==========================  ================================  =============
+stage      cell                        reach                             SS delay (ps)
+=========  ==========================  ================================  =============
+root       BUFx24 LVT beside the pin   137 um to the centre              35
+centre     BUFx24 LVT at (125, 88)     two arms of 75 um                 50
+hub        BUFx24 LVT, west and east   5 and 6 taps, 42 to 104 um        45
+tap        BUFx24 LVT                  10 to 23 branches in its region   45 to 70
+branch     gate copy ICGx5, or BUFx12f up to 16 leaves                   75 to 100
+leaf       BUFx4 to BUFx8, small gate  up to 20 flops                    40 to 57
+=========  ==========================  ================================  =============
+
+The delays are the clock-tree stage's estimates at the slow corner, at the
+real loads of the first designed run. They add up to about 300 ps at the
+sinks after the port's own 5 ps, and the budget for the port registers is
+therefore 320 ps, below the 340 ps that release 1.1 allows. The trunk (root,
+centre and hubs) and the taps use LVT buffers, because at 0.63 V an RVT
+BUFx24 takes about 50 ps even at a light load and the four upper stages then
+cost 50 ps more (run record r09). The trunk's nets get double width and
+spacing on M5 and M6.
+
+The eleven taps each serve one region, and their sites lie in the band
+between the memory rows or in the east column, never on a memory or in a
+halo. The north channels between the frame buffers are served by the band
+taps below them.
+
+============  ==============  ===================  ===========
+tap           site (um)       region x, y (um)     hub
+============  ==============  ===================  ===========
+west_north    (25, 105)       0-50, 90-204         west
+west_south    (25, 70)        0-50, 0-90           west
+second_north  (75, 105)       50-100, 90-204       west
+second_south  (75, 70)        50-100, 0-90         west
+third_north   (125, 105)      100-150, 90-204      west
+third_south   (125, 70)       100-150, 0-90        east
+fourth_north  (175, 105)      150-200, 90-204      east
+fourth_south  (175, 70)       150-200, 0-90        east
+east_north    (232, 160)      200-265, 135-204     east
+east_middle   (232, 110)      200-265, 65-135      east
+east_south    (228, 40)       200-265, 0-65        east
+============  ==============  ===================  ===========
+
+Below a tap, the sinks of one clock gate are grouped into leaves of at most 20
+flops, and the leaves, memory buffers and small gates into branches of at
+most 16. Each branch of a gated group gets its own copy of the gate, with the
+same enable and test enable, placed at the centre of its branch. A gate with
+fewer than 64 sinks is not copied. It stays whole in the tap that holds most
+of its sinks and acts as a leaf, sized by its load. Copying changes no
+register's function, and the enables' larger fan-out is buffered and timed
+like any other net. Every memory's clock pin is driven by a BUFx4 placed on
+the pin, hung on the branch of its own gate.
+
+The structure is balanced by sizing, with the latest tap as the target. The
+taps are slowed down first, a size at a time, then the branches and the
+leaves are moved a size up or down toward the target. A light tap is padded,
+never a heavy one. The clock-tree stage and the route stage report each
+tap's mean sink arrival and its range, and the port registers' arrivals.
+
+The first routed layout of the designed structure (run record r09) gives
+309.0 ps at the port registers against 400.5 ps in release 1.0, and 331 ps at
+the frame buffers against 485 ps. It misses three of release 1.1's targets:
+setup ends at -8.6 ps after routing, the port registers spread over 23.2 ps
+against 21 ps, and the hold repair adds 8,238 cells at the clock-tree and
+route stages, because the sinks under one tap still spread over up to 146 ps
+after balancing. So the default stays the builder's tree until the designed
+one meets timing after routing. Its clock power, the ECO's clock point (a
+tap-level branch beside the ECO reserve, loaded with spare clock gates) and
+the ECO on the designed structure are still to come, and neither design has
+been signed off with it.
+
+``ring_clk`` keeps the tree builder's own small tree in both structures.
 
 Hold margin
 ~~~~~~~~~~~

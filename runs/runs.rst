@@ -26,6 +26,7 @@ r08    a02d248  sign-off       1      121,564  53,024      +15.7    0     +9.3  
 r08    a02d248  ECO sign-off   1      123,032  53,024      +8.8     0     +9.3    n/a       0
 r08    03caa12  ECO, route     1      123,014  53,024      +5.7     0     +12.9   0         0
 r08    03caa12  ECO sign-off   1      123,014  53,024      +11.8    0     +9.3    n/a       0
+r09    567ea08  route, GDS     1      116,737  53,024      -8.6     -35   +13.1   2         0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -39,8 +40,11 @@ run" and r05 is "First full pass" (the first whole sign-off run that
 finished, at RTL freeze) r06 is "Closing run" (the denser grid, hold
 at both corners and the lockup bound, signed off by one ``make signoff``) and
 r07 is "Release run" (the ECO's clocks and hold, and both designs through one
-``make signoff``) and r08 is "Ring clock spread in the ECO" (both designs at
-the release bars, and the ECO's clock buffers shared). The r04
+``make signoff``), r08 is "Ring clock spread in the ECO" (both designs at
+the release bars, and the ECO's clock buffers shared) and r09 is "Designed
+clock structure, first routed layout" (``CLOCK_STRUCTURE = designed``, which
+is not the default build; the route row is the flow's own report, and the
+overflow is the last global route's 2 tracks). The r04
 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
