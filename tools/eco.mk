@@ -29,7 +29,7 @@ $(ECO_DB): $(ECO_LOGIC) $(ROUTE_DB) flow/eco.tcl flow/eco_logic.tcl flow/eco_pla
            flow/eco_scan.tcl flow/eco_timing.tcl | $(ECO_DIR)
 	$(ECO_RUN_ENV) $(PNR) -threads $(THREADS) -no_splash -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
-	RESULTS_DIR=$(ECO_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/eco_timing.tcl > $(ECO_DIR)/timing.log 2>&1 \
+	RESULTS_DIR=$(ECO_DIR) FROZEN_DIR=$(ROUTE_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/eco_timing.tcl > $(ECO_DIR)/timing.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/timing.log; rm -f $@; exit 1; }
 	DEF_FILE=$(ECO_DEF) IMAGE_FILE=$(ECO_DIR)/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/route_image.tcl > $(ECO_DIR)/image.log 2>&1 \

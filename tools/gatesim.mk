@@ -7,6 +7,9 @@ GATESIM_NETLIST := $(ROUTE_DIR)/$(DESIGN_NAME).v
 GATESIM_BROKEN := $(GATESIM_DIR)/broken/$(DESIGN_NAME).v
 GATESIM_BROKEN_CHAIN := 5
 
+# The designed clock structure stitches the chains again after the tree.
+GATESIM_CHAINS := $(if $(filter designed,$(CLOCK_STRUCTURE)),$(CTS_DIR),$(SCAN_DIR))/chains.tsv
+
 # kit cell models, RVT only in the kit
 GATESIM_KIT := $(PLATFORM_DIR)/verilog/stdcell
 GATESIM_KIT_MODELS := $(addprefix $(GATESIM_KIT)/asap7sc7p5t_, \
@@ -29,11 +32,11 @@ $(GATESIM_DIR)/cells.f: $(ROUTE_DB) scripts/gate_sim.py
 
 $(GATESIM_DIR)/scan_chains.svh: $(ROUTE_DB) scripts/gate_sim.py
 	mkdir -p $(GATESIM_DIR)
-	$(PYTHON) scripts/gate_sim.py chains $(SCAN_DIR)/chains.tsv $@
+	$(PYTHON) scripts/gate_sim.py chains $(GATESIM_CHAINS) $@
 
 $(GATESIM_BROKEN): $(ROUTE_DB) scripts/gate_sim.py
 	mkdir -p $(dir $@)
-	$(PYTHON) scripts/gate_sim.py broken --chain $(GATESIM_BROKEN_CHAIN) $(GATESIM_NETLIST) $(SCAN_DIR)/chains.tsv $@
+	$(PYTHON) scripts/gate_sim.py broken --chain $(GATESIM_BROKEN_CHAIN) $(GATESIM_NETLIST) $(GATESIM_CHAINS) $@
 
 # scan shift through every chain
 scan-shift: $(GATESIM_DIR)/cells.f $(GATESIM_DIR)/scan_chains.svh
