@@ -22,9 +22,11 @@ FLOORPLAN_INPUTS := flow/config.mk flow/libraries.tcl flow/floorplan.tcl flow/sc
 PLACE_INPUTS := flow/config.mk $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/image.tcl
 SCAN_INPUTS := flow/config.mk $(SDC_FILE) flow/libraries.tcl flow/dont_use.tcl flow/scan.tcl flow/scan_stitch.tcl
 CTS_INPUTS := flow/config.mk $(SDC_FILE) flow/corners.tcl flow/dont_use.tcl flow/test_controls.tcl flow/cts.tcl \
-              flow/clock_report.tcl flow/cells.tcl flow/clock_plan.tcl flow/clock_tree.tcl flow/clock_balance.tcl
+              flow/clock_report.tcl flow/cells.tcl flow/clock_plan.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
+              flow/scan_restitch.tcl
 ROUTE_INPUTS := flow/config.mk $(SDC_FILE) flow/corners.tcl flow/dont_use.tcl flow/test_controls.tcl flow/route.tcl \
-                flow/clock_report.tcl flow/risk_paths.tcl flow/cells.tcl flow/route_image.tcl flow/fast_hold.tcl
+                flow/clock_report.tcl flow/risk_paths.tcl flow/cells.tcl flow/route_image.tcl flow/fast_hold.tcl \
+                flow/clock_arrivals.tcl flow/clock_plan.tcl flow/clock_balance.tcl
 GDS_INPUTS := flow/gds.py
 SYNTH_KEY := $(call hash,$(SYNTH_INPUTS),$(LANES) $(MACROS))
 FLOORPLAN_KEY := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))

@@ -1,5 +1,4 @@
-# Balancing of the clk tree by sizing: leaves against their branch, branches against their tap,
-# taps against the latest tap
+# Balancing of the designed clk structure by sizing and padding, toward the latest tap
 
 set size_ladders {
     {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
@@ -34,7 +33,11 @@ proc output_term {inst} {
 
 proc loads_of {inst} {
     set loads {}
-    foreach pin [[[output_term $inst] getNet] getITerms] {
+    set net [[output_term $inst] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach pin [$net getITerms] {
         if {![$pin isOutputSignal]} {
             lappend loads $pin
         }
@@ -50,21 +53,33 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# The leaf behind a load of a branch, past the pad buffers that stand ahead of it.
+proc leaf_behind {inst} {
+    while {[string match *_pad* [$inst getName]]} {
+        set inst [[lindex [loads_of $inst] 0] getInst]
+    }
+    return $inst
+}
+
 # Sink arrival under a leaf: the first load of a leaf buffer or small gate, the memory pin
 # itself for a memory.
 proc leaf_arrival {pin} {
-    set inst [$pin getInst]
+    set inst [leaf_behind [$pin getInst]]
     if {[[$inst getMaster] isBlock]} {
         return [pin_arrival $pin]
     }
-    return [pin_arrival [lindex [loads_of $inst] 0]]
+    set loads [loads_of $inst]
+    if {[llength $loads] == 0} {
+        return {}
+    }
+    return [pin_arrival [lindex $loads 0]]
 }
 
 # Measures every leaf's sink arrival and returns {tap branch leaf_pin arrival} entries.
 proc measure_leaves {} {
     set entries {}
     foreach {name cell site driver region} $::clock_taps {
-        foreach branch_pin [[$::block findNet clk_$name] getITerms] {
+        foreach branch_pin [[$::block findNet clk_${name}_out] getITerms] {
             if {[$branch_pin isOutputSignal]} continue
             set branch [$branch_pin getInst]
             foreach leaf_pin [loads_of $branch] {
@@ -78,18 +93,51 @@ proc measure_leaves {} {
     return $entries
 }
 
-# The latest tap sets the target. The taps are sized first, then the branches and then the
-# leaves, each against the target and one size a round, so that a level starts from the level
-# above it once that has settled. Taps are only slowed down.
+# settings
+# The placement's estimates serve the clock-tree stage, the global routes the route stage.
+if {![info exists balance_estimate]} {
+    set balance_estimate -placement
+}
+if {![info exists port_leaves]} {
+    set port_leaves {}
+}
+if {![info exists port_register_names]} {
+    set port_register_names {}
+    foreach cell [concat [get_fanout -from [get_ports {map_* cp_*}] -endpoints_only -only_cells] \
+                         [get_fanin -to [get_ports {map_* cp_*}] -startpoints_only -only_cells]] {
+        dict set port_register_names [get_full_name $cell] 1
+    }
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
 set balance_tolerance 5.0
-set leaf_tolerance 10.0
+set leaf_tolerance 6.0
+set port_tolerance 2.5
+
+# A tap that is early by a whole pad stage or more gets pad buffers ahead of it, which the sizing
+# rounds then tune. A port leaf that is early at its smallest size gets one pad buffer.
+set pad_cell BUFx4_ASAP7_75t_L
+set pad_delay 30.0
+set port_pad_cell BUFx2_ASAP7_75t_R
+
+# A branch shrinks no further than these, because it drives up to branch_size leaves. A leaf
+# grows no larger than these, since a larger leaf loads its branch and makes the other leaves
+# there late.
+set smallest_branches {ICGx3_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set largest_leaves {BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+
+# rounds
+# The latest tap sets the target. The taps are padded and sized first, then the branches, the
+# leaves and last the port registers' leaves, one size a round, so that a level starts from the
+# level above it once that has settled. Taps are only slowed down.
 if {![info exists balance_levels]} {
-    set balance_levels {tap tap branch branch branch leaf leaf}
+    set balance_levels {pad tap tap tap branch branch branch leaf leaf leaf port port port port port port port port}
 }
 set round 0
 foreach level $balance_levels {
     incr round
-    estimate_parasitics -placement
+    estimate_parasitics $balance_estimate
     set entries [measure_leaves]
     array unset tap_arrivals
     array unset branch_arrivals
@@ -107,6 +155,18 @@ foreach level $balance_levels {
     }
     set changes 0
     switch $level {
+        pad {
+            foreach name [array names tap_arrivals] {
+                set stages [expr {int(($clock_target - [mean $tap_arrivals($name)]) / $pad_delay)}]
+                for {set stage 1} {$stage <= $stages} {incr stage} {
+                    lassign [[$block findInst clk_$name] getLocation] x y
+                    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins clk_$name/A] \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name clk_${name}_pad -net_name clk_${name}_pad_out
+                    incr changes
+                }
+            }
+        }
         tap {
             foreach name [array names tap_arrivals] {
                 if {[mean $tap_arrivals($name)] < $clock_target - 2 * $balance_tolerance} {
@@ -117,21 +177,64 @@ foreach level $balance_levels {
         branch {
             foreach branch [array names branch_arrivals] {
                 set branch_mean [mean $branch_arrivals($branch)]
+                set master [[$branch getMaster] getName]
                 if {$branch_mean > $clock_target + $balance_tolerance} {
                     incr changes [resize $branch 1]
-                } elseif {$branch_mean < $clock_target - $balance_tolerance} {
+                } elseif {$branch_mean < $clock_target - $balance_tolerance && $master ni $smallest_branches} {
                     incr changes [resize $branch -1]
+                }
+            }
+        }
+        port {
+            # The port registers' leaves are moved toward their own mean, which holds the spread
+            # that the chip sees at the map_ and cp_ ports.
+            set port_entries {}
+            foreach entry $entries {
+                set leaf [leaf_behind [[lindex $entry 2] getInst]]
+                if {[[$leaf getMaster] isBlock]} continue
+                foreach load [loads_of $leaf] {
+                    if {[dict exists $port_register_names [string map {\\ {}} [[$load getInst] getName]]]} {
+                        lappend port_entries $entry
+                        break
+                    }
+                }
+            }
+            if {[llength $port_entries] == 0} {
+                error "clock_balance: no leaf drives a port register ([dict size $port_register_names] known)"
+            }
+            set port_mean [mean [lmap entry $port_entries {lindex $entry 3}]]
+            foreach entry $port_entries {
+                lassign $entry name branch leaf_pin arrival
+                set leaf [leaf_behind [$leaf_pin getInst]]
+                set leaf_pin [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+                if {$arrival > $port_mean + $port_tolerance} {
+                    incr changes [resize $leaf 1]
+                } elseif {$arrival < $port_mean - $port_tolerance} {
+                    set resized [resize $leaf -1]
+                    incr changes $resized
+
+                    set pad_name [$leaf getName]_pad
+                    if {!$resized && $arrival < $port_mean - 2 * $port_tolerance
+                        && [llength [get_cells -quiet ${pad_name}*]] == 0} {
+                        lassign [$leaf getLocation] x y
+                        insert_buffer -buffer_cell $port_pad_cell -load_pins [get_pins "[$leaf getName]/[[$leaf_pin getMTerm] getName]"] \
+                            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                            -buffer_name $pad_name -net_name ${pad_name}_out
+                        incr changes
+                    }
                 }
             }
         }
         leaf {
             foreach entry $entries {
                 lassign $entry name branch leaf_pin arrival
-                set leaf [$leaf_pin getInst]
+                set leaf [leaf_behind [$leaf_pin getInst]]
                 if {[[$leaf getMaster] isBlock]} continue
-                if {$arrival > $clock_target + $leaf_tolerance} {
+                set tolerance [expr {[dict exists $port_leaves [$leaf getName]] ? $port_tolerance : $leaf_tolerance}]
+                if {$arrival > $clock_target + $tolerance
+                    && [[$leaf getMaster] getName] ni $largest_leaves} {
                     incr changes [resize $leaf 1]
-                } elseif {$arrival < $clock_target - $leaf_tolerance} {
+                } elseif {$arrival < $clock_target - $tolerance} {
                     incr changes [resize $leaf -1]
                 }
             }

@@ -14,10 +14,10 @@ read_def $::env(DEF_FILE)
 source flow/clock_plan.tcl
 set nets {}
 foreach {name cell site driver} $clock_trunk {
-    lappend nets $driver
+    lappend nets [expr {$driver eq "clk" ? "clk" : "${driver}_out"}]
 }
 foreach {name cell site driver region} $clock_taps {
-    lappend nets clk_$name
+    lappend nets clk_${name}_out
 }
 # The other nets' wires are taken off this copy of the layout, so that the trunk stands out.
 foreach net [[ord::get_db_block] getNets] {

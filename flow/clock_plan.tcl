@@ -10,7 +10,8 @@ set clock_trunk {
 
 # taps: name, cell, site, driver, region that it serves (x and y ranges)
 set clock_taps {
-    west_north   BUFx24_ASAP7_75t_L {25.0 105.0}  clk_west {0 50 90 205}
+    west_channel BUFx24_ASAP7_75t_L {26.0 150.0}  clk_west {0 50 150 205}
+    west_north   BUFx24_ASAP7_75t_L {25.0 105.0}  clk_west {0 50 90 150}
     west_south   BUFx24_ASAP7_75t_L {25.0 70.0}   clk_west {0 50 0 90}
     second_north BUFx24_ASAP7_75t_L {75.0 105.0}  clk_west {50 100 90 205}
     second_south BUFx24_ASAP7_75t_L {75.0 70.0}   clk_west {50 100 0 90}
@@ -28,7 +29,7 @@ set clock_taps {
 # leaf buffers, memory buffers and small gates. A gate with fewer sinks than the last figure
 # is not split between taps.
 set leaf_size 20
-set branch_size 16
+set branch_size 10
 set small_gate 64
 
 set leaf_cells {8 BUFx4_ASAP7_75t_R 14 BUFx6f_ASAP7_75t_R 20 BUFx8_ASAP7_75t_R}
@@ -36,3 +37,8 @@ set small_gate_cells {4 ICGx1_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 64 ICGx5_ASAP7_75
 set branch_cell BUFx12f_ASAP7_75t_R
 set gate_cell ICGx5_ASAP7_75t_R
 set memory_cell BUFx4_ASAP7_75t_R
+
+# clock point of the late change: its branch cell and spare gates (24 new gates, and room)
+set eco_point_cell BUFx16f_ASAP7_75t_R
+set eco_spare_cell ICGx3_ASAP7_75t_R
+set eco_spare_gates 32

@@ -49,10 +49,11 @@ if {[llength [get_cells -quiet clk_root]] > 0} {
     set tap_means {}
     foreach {name cell site driver region} $clock_taps {
         set arrivals {}
-        foreach branch [get_cells -of_objects [get_nets clk_$name] -filter "name != clk_$name"] {
+        foreach branch [get_cells -of_objects [get_nets clk_${name}_out] -filter "name != clk_$name"] {
             set branch_output [get_pins -of_objects $branch -filter {direction == output}]
             foreach leaf_input [get_pins -of_objects [get_nets -of_objects $branch_output] -filter {direction == input}] {
                 set leaf [get_cells -of_objects $leaf_input]
+                if {[string match spare_* [get_full_name $leaf]]} continue
                 set leaf_output [get_pins -quiet -of_objects $leaf -filter {direction == output}]
                 if {[llength $leaf_output] == 0} {
                     set arrival [clock_arrival $leaf_input]
@@ -78,4 +79,25 @@ if {[llength [get_cells -quiet clk_root]] > 0} {
     puts [format "%s: taps' mean sink arrivals %.1f to %.1f ps, spread %.1f ps" $::stage \
         [tcl::mathfunc::min {*}$tap_means] [tcl::mathfunc::max {*}$tap_means] \
         [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]]
+}
+
+# memories' clock pins, with the distance from the buffer that drives each
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getName] ni {clk rclk wclk}} continue
+        set distance ""
+        foreach term [[$pin getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                lassign [$pin getAvgXY] found pin_x pin_y
+                set box [[$term getInst] getBBox]
+                set dbu [[ord::get_db_block] getDefUnits]
+                set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) \
+                    + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
+            }
+        }
+        set name "[$inst getName]/[[$pin getMTerm] getName]"
+        puts [format "%s: memory %s clock arrival %.1f ps, driver %.1f um from the pin" $::stage \
+            [string map {\\ {}} $name] [clock_arrival [get_pins $name]] $distance]
+    }
 }

@@ -22,10 +22,18 @@ proc new_cell {master name x y} {
     return $inst
 }
 
+# A clock net is named after the cell that drives it, since one name may not serve both.
 proc new_clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     return $net
+}
+
+proc node_net {node} {
+    if {$node eq "clk"} {
+        return [$::block findNet clk]
+    }
+    return [$::block findNet ${node}_out]
 }
 
 proc move_pin {pin net} {
@@ -173,13 +181,23 @@ proc leaf_cell {loads} {
 # trunk and taps
 foreach {name cell site driver} $clock_trunk {
     set inst [new_cell $cell $name {*}$site]
-    [$inst findITerm A] connect [$block findNet $driver]
+    [$inst findITerm A] connect [node_net $driver]
     [$inst findITerm Y] connect [new_clock_net $name]
 }
 foreach {name cell site driver region} $clock_taps {
     set inst [new_cell $cell clk_$name {*}$site]
-    [$inst findITerm A] connect [$block findNet $driver]
+    [$inst findITerm A] connect [node_net $driver]
     [$inst findITerm Y] connect [new_clock_net clk_$name]
+}
+
+# port registers
+# The registers at the map_ and cp_ ports get leaves of their own, which the balancing holds
+# closer to the target, because the chip times those ports against one insertion delay.
+set port_register_names {}
+set port_leaves {}
+foreach cell [concat [get_fanout -from [get_ports {map_* cp_*}] -endpoints_only -only_cells] \
+                     [get_fanin -to [get_ports {map_* cp_*}] -startpoints_only -only_cells]] {
+    dict set port_register_names [get_full_name $cell] 1
 }
 
 # leaves and branches
@@ -195,18 +213,26 @@ dict for {key units} $groups {
     array unset item_xy
     set items {}
     set flops {}
+    set port_flops {}
     foreach unit $units {
         set item_xy($unit) $unit_xy($unit)
         if {[info exists unit_pin($unit)] && ![[[$unit_pin($unit) getInst] getMaster] isBlock]} {
-            lappend flops $unit
+            if {[dict exists $port_register_names [string map {\\ {}} [[$unit_pin($unit) getInst] getName]]]} {
+                lappend port_flops $unit
+            } else {
+                lappend flops $unit
+            }
         } else {
             lappend items $unit
         }
     }
-    foreach leaf [split_items $flops $leaf_size] {
+    foreach leaf [concat [split_items $port_flops $leaf_size] [split_items $flops $leaf_size]] {
         set name clk_leaf_[incr leaf_count]
         set item_xy($name) [centroid $leaf]
         set leaf_members($name) $leaf
+        if {[lsearch -exact $port_flops [lindex $leaf 0]] >= 0} {
+            dict set port_leaves $name 1
+        }
         lappend items $name
     }
 
@@ -235,7 +261,7 @@ dict for {key units} $groups {
             set input [$inst findITerm CLK]
             set output [$inst findITerm GCLK]
         }
-        move_pin $input [$block findNet clk_$tap]
+        move_pin $input [node_net clk_$tap]
         set branch_net [$output getNet]
 
         foreach item $branch {
@@ -279,17 +305,57 @@ foreach {name count} $gate_sinks {
     }
 }
 
+# the late change's clock point
+# A branch on the tap over the sequencer's step registers, loaded with spare clock gates whose
+# inputs are tied low. The late change puts its new gates beside those registers and takes
+# these spares for them, so it adds no load to a net that clocks a frozen register.
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach sink $sinks {
+    set pin [lindex $sink 0]
+    if {![string match *u_sequencer.*step* [[$pin getInst] getName]]} continue
+    lassign [pin_location $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+}
+if {$count == 0} {
+    error "clock_tree: no step registers in the sequencer"
+}
+set eco_x [expr {$sum_x / $count}]
+set eco_y [expr {$sum_y / $count}]
+set eco_tap [tap_at $eco_x $eco_y]
+set eco_point [new_cell $eco_point_cell clk_eco_point $eco_x $eco_y]
+[$eco_point findITerm A] connect [node_net clk_$eco_tap]
+set eco_net [new_clock_net clk_eco_point]
+[$eco_point findITerm Y] connect $eco_net
+set tie [new_cell TIELOx1_ASAP7_75t_R clk_eco_point_tie $eco_x $eco_y]
+set low [odb::dbNet_create $block clk_eco_point_low]
+[$tie findITerm L] connect $low
+for {set index 0} {$index < $eco_spare_gates} {incr index} {
+    set x [expr {$eco_x + 3.0 * ($index % 8 - 3.5)}]
+    set y [expr {$eco_y + 1.08 * ($index / 8 - 1.5)}]
+    set spare [new_cell $eco_spare_cell spare_clock_gate_$index $x $y]
+    [$spare findITerm CLK] connect $eco_net
+    [$spare findITerm ENA] connect $low
+    [$spare findITerm SE] connect $low
+    $spare setDoNotTouch 1
+}
+puts [format "clock_tree: clock point of the late change at (%.1f, %.1f) on tap %s, %d spare gates" \
+    $eco_x $eco_y $eco_tap $eco_spare_gates]
+
 # every net of the clk tree, for the later steps that must leave it alone
 proc clock_tree_nets {net} {
     dict set ::clock_domain [$net getName] 1
+    $net setSigType CLOCK
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} continue
         set inst [$pin getInst]
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            clock_tree_nets [[$inst findITerm GCLK] getNet]
-        } elseif {[string match BUF* $master]} {
-            clock_tree_nets [[$inst findITerm Y] getNet]
+        set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+        if {[regexp {^(ICG|BUF)} $master] && [$output getNet] ne "NULL"} {
+            clock_tree_nets [$output getNet]
         }
     }
 }

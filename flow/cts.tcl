@@ -26,22 +26,35 @@ if {$::env(CLOCK_STRUCTURE) eq "designed"} {
     source flow/clock_tree.tcl
     detailed_placement
 
+    # Every trunk and tap buffer must stand clear of the memories and their halos.
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+    set trunk_cells [concat [lmap {name cell site driver} $clock_trunk {set name}] \
+                            [lmap {name cell site driver region} $clock_taps {string cat clk_ $name}]]
+    foreach name $trunk_cells {
+        set box [[$block findInst $name] getBBox]
+        foreach memory [$block getInsts] {
+            if {![[$memory getMaster] isBlock]} continue
+            set keep [$memory getBBox]
+            if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+                && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+                error "cts: $name stands on [$memory getName] or its halo"
+            }
+        }
+        puts [format "cts: %s at (%.1f, %.1f), clear of the memories" $name \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+
     # Trunk nets get double width and spacing on M5 and M6.
     create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
     foreach {name cell site driver} $clock_trunk {
-        assign_ndr -ndr clock_trunk -net $driver
-        set_net_routing -layers M5-M6 [get_nets $driver]
+        set net [[node_net $driver] getName]
+        assign_ndr -ndr clock_trunk -net $net
+        set_net_routing -layers M5-M6 [get_nets $net]
     }
 
     # ring_clk gets the tree builder's tree, and every clk net is left as built.
     set clock_buffers [lmap size {2 3 4 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_R}]
-    set clk_tree_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [dict exists $clock_domain [$net getName]]} {
-            lappend clk_tree_nets [$net getName]
-        }
-    }
-    set_cts_config -skip_nets $clk_tree_nets
+    set_cts_config -skip_nets [dict keys $clock_domain]
     clock_tree_synthesis -max_skew $::env(MAX_SKEW) -buf_list $clock_buffers
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -51,6 +64,10 @@ if {$::env(CLOCK_STRUCTURE) eq "designed"} {
     source flow/clock_balance.tcl
     detailed_placement
     set stage cts
+
+    # Scan is stitched again by clock leaf, so that few scan hops join two leaves.
+    source flow/scan_restitch.tcl
+    detailed_placement
 
     # The gate copies share their enables, whose nets now need buffers.
     repair_design

@@ -39,6 +39,18 @@ set instances [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 incr hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]
 puts "global_route: hold repair added $hold_cells cells"
+
+# The port registers of the designed clk structure are balanced once more on the global routes,
+# which foretell the extracted clock wires better than the placement's estimate.
+if {[llength [get_cells -quiet clk_root]] > 0} {
+    source flow/clock_plan.tcl
+    set stage global_route
+    source flow/clock_report.tcl
+    set balance_estimate -global_routing
+    set balance_levels {port port port port port port}
+    source flow/clock_balance.tcl
+    set stage route
+}
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion.rpt
@@ -112,6 +124,8 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/se
 report_checks -path_delay min -group_path_count 10 -format end > $reports/hold.txt
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $reports/hold.txt
 source flow/clock_report.tcl
+source flow/clock_arrivals.tcl
+write_clock_arrivals $reports/clock_arrivals.tsv
 source flow/risk_paths.tcl
 puts "route: extracted, setup WNS [format %.1f [sta::worst_slack -max]] ps,\
       TNS [format %.1f [sta::total_negative_slack -max]] ps,\
