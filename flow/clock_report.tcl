@@ -47,20 +47,36 @@ if {[llength [get_cells -quiet clk_root]] > 0} {
         source flow/clock_plan.tcl
     }
     set tap_means {}
+    set report_block [ord::get_db_block]
     foreach {name cell site driver region} $clock_taps {
         set arrivals {}
-        foreach branch [get_cells -of_objects [get_nets clk_${name}_out] -filter "name != clk_$name"] {
-            set branch_output [get_pins -of_objects $branch -filter {direction == output}]
-            foreach leaf_input [get_pins -of_objects [get_nets -of_objects $branch_output] -filter {direction == input}] {
-                set leaf [get_cells -of_objects $leaf_input]
-                if {[string match spare_* [get_full_name $leaf]]} continue
-                set leaf_output [get_pins -quiet -of_objects $leaf -filter {direction == output}]
-                if {[llength $leaf_output] == 0} {
-                    set arrival [clock_arrival $leaf_input]
-                } else {
-                    set sink [lindex [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter {direction == input}] 0]
-                    set arrival [clock_arrival $sink]
+        foreach branch_pin [[$report_block findNet clk_${name}_out] getITerms] {
+            if {[$branch_pin isOutputSignal]} continue
+            set branch [$branch_pin getInst]
+            foreach leaf_pin [[[$branch findITerm [expr {[string match ICG* [[$branch getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+                if {[$leaf_pin isOutputSignal]} continue
+                set leaf [$leaf_pin getInst]
+                set sink $leaf_pin
+
+                # down through pad buffers and the leaf itself to its first sink
+                while {[regexp {^(BUF|ICG)} [[$leaf getMaster] getName]]} {
+                    set output [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]]
+                    if {[$output getNet] eq "NULL"} {
+                        set sink ""
+                        break
+                    }
+                    set sink ""
+                    foreach term [[$output getNet] getITerms] {
+                        if {![$term isOutputSignal]} {
+                            set sink $term
+                            break
+                        }
+                    }
+                    if {$sink eq ""} break
+                    set leaf [$sink getInst]
                 }
+                if {$sink eq ""} continue
+                set arrival [clock_arrival [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]]
                 if {$arrival ne ""} {
                     lappend arrivals $arrival
                 }

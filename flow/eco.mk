@@ -16,7 +16,7 @@ export ECO_MAX_DISPLACEMENT ?= 40
 # stage folders, named by their inputs as the frozen flow's are
 ECO_SYNTH_INPUTS := $(ECO_PATCH) $(SYNTH_INPUTS)
 ECO_INPUTS := $(ECO_PATCH) flow/eco.tcl flow/eco_logic.tcl flow/eco_place.tcl flow/eco_clocks.tcl \
-              flow/eco_scan.tcl flow/eco_timing.tcl scripts/eco_cones.py scripts/eco_netlist.py \
+              flow/eco_scan.tcl flow/eco_timing.tcl flow/clock_arrivals.tcl scripts/eco_cones.py scripts/eco_netlist.py \
               scripts/eco_pair.py tools/eco_points.sh
 ECO_SYNTH_KEY := $(call hash,$(ECO_SYNTH_INPUTS),$(LANES) $(MACROS))
 ECO_KEY := $(call hash,$(ECO_INPUTS),$(ECO_SYNTH_KEY) $(ROUTE_KEY) $(ECO_SPARE_REACH) \

@@ -98,10 +98,16 @@ foreach entry $eco_clocks {
     }
 }
 
+# The frozen tree's clock point, where the designed structure has one: a branch whose spare
+# gates the new gates have taken, and which clocks no frozen register.
+set clock_point [$block findNet clk_eco_point_out]
+
 # New gates move to the middle of their registers, so that the weak gate drives a short net.
-# Placed by their enables, some drove 15 fF of wire with a clock slew of 234 ps.
+# Placed by their enables, some drove 15 fF of wire with a clock slew of 234 ps. Gates on the
+# clock point's spares stay where the spares were.
 set leaf_new_names {}
 foreach entry $gates_first {
+    if {$clock_point ne "NULL"} break
     set gate_name [lindex $entry 0]
     set x 0
     set y 0
@@ -146,6 +152,21 @@ foreach entry [concat $gates_first $others] {
     if {[lindex $reference 0] eq "newgate"} {
         $term connect $root
         lappend touched_nets [$root getName]
+        continue
+    }
+
+    # On the designed structure the new gates and the new ungated registers of clk take the
+    # clock point, the registers through buffers of their own, and no frozen net gains a load.
+    if {$clock_point ne "NULL" && [lindex $reference 0] eq "port" && [lindex $reference 1] eq "clk"} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            $term connect $clock_point
+            lappend touched_nets [$clock_point getName]
+            continue
+        }
+        set feed_name [$clock_point getName]
+        dict lappend sinks_by_feed $feed_name [list $term {*}[centre $inst]]
+        dict set master_by_feed $feed_name [$db findMaster BUFx4_ASAP7_75t_R]
+        dict lappend drivers_by_feed $feed_name {}
         continue
     }
     set key [$root getName]
@@ -196,9 +217,10 @@ dict for {feed_name sinks} $sinks_by_feed {
         }
         set x [expr {$x / [llength $group]}]
         set y [expr {$y / [llength $group]}]
-        set place ""
+        set place [list $x $y]
         set place_distance inf
         foreach driver $drivers {
+            if {$driver eq ""} continue
             lassign [centre $driver] driver_x driver_y
             set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
             if {$distance < $place_distance} {
@@ -237,6 +259,7 @@ puts "eco: $leaf_buffers clock buffers on [dict size $sinks_by_feed] nets above 
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set buffers 0
 foreach entry $gates_first {
+    if {$clock_point ne "NULL"} break
     set gate [$block findInst [lindex $entry 0]]
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}

@@ -192,8 +192,10 @@ foreach inst $eco_new_cells {
     }
     set master [[$inst getMaster] getName]
     if {![regexp {^([A-Z0-9]+?)x} $master -> kind] || ![dict exists $spares $kind]} continue
+    # A new clock gate takes any free spare gate, because its clock comes from the frozen
+    # tree's clock point beside those spares wherever the gate would stand.
     set best ""
-    set best_distance $spare_reach
+    set best_distance [expr {$kind eq "ICG" ? "inf" : $spare_reach}]
     foreach spare_name [dict get $spares $kind] {
         if {[dict exists $used_spares $spare_name]} continue
         set spare [$block findInst $spare_name]

@@ -57,3 +57,6 @@ puts "eco_timing: through the new cells, setup [format %.1f $worst_setup] ps, ho
 # clock arrivals at the port registers and the memories
 set stage eco_timing
 source flow/clock_report.tcl
+source flow/clock_arrivals.tcl
+write_clock_arrivals $reports/clock_arrivals.tsv
+compare_clock_arrivals $::env(FROZEN_DIR)/clock_arrivals.tsv $reports/clock_arrivals.tsv
