@@ -301,37 +301,42 @@ Designed structure
 
 Release 1.1 replaces it with a structure of our own
 (``CLOCK_STRUCTURE = designed``), built by ``flow/clock_tree.tcl`` from the
-sites in ``flow/clock_plan.tcl``. Every sink passes the same six stages:
+sites in ``flow/clock_plan.tcl`` and balanced by ``flow/clock_balance.tcl``.
+Every sink passes the same six stages below the pin:
 
 =========  ==========================  ================================  =============
 stage      cell                        reach                             SS delay (ps)
 =========  ==========================  ================================  =============
 root       BUFx24 LVT beside the pin   137 um to the centre              35
 centre     BUFx24 LVT at (125, 88)     two arms of 75 um                 50
-hub        BUFx24 LVT, west and east   5 and 6 taps, 42 to 104 um        45
-tap        BUFx24 LVT                  10 to 23 branches in its region   45 to 70
-branch     gate copy ICGx5, or BUFx12f up to 16 leaves                   75 to 100
-leaf       BUFx4 to BUFx8, small gate  up to 20 flops                    40 to 57
+hub        BUFx24 LVT, west and east   6 taps each, 42 to 104 um         45
+tap        BUFx24 LVT                  10 to 30 branches in its region   45 to 70
+branch     gate copy ICGx5, or BUFx12f up to 10 leaves                   45 to 80
+leaf       BUFx2 to BUFx10, small gate up to 20 flops                    30 to 57
 =========  ==========================  ================================  =============
 
 The delays are the clock-tree stage's estimates at the slow corner, at the
-real loads of the first designed run. They add up to about 300 ps at the
-sinks after the port's own 5 ps, and the budget for the port registers is
-therefore 320 ps, below the 340 ps that release 1.1 allows. The trunk (root,
-centre and hubs) and the taps use LVT buffers, because at 0.63 V an RVT
-BUFx24 takes about 50 ps even at a light load and the four upper stages then
-cost 50 ps more (run record r09). The trunk's nets get double width and
+real loads. They add up to about 300 ps at the sinks after the port's own
+5 ps, and balancing to the latest tap adds up to 30 ps, so the budget for the
+port registers is 330 ps, below the 340 ps that release 1.1 allows. The trunk
+(root, centre and hubs) and the taps use LVT buffers, because at 0.63 V an
+RVT BUFx24 takes about 50 ps even at a light load and the four upper stages
+then cost 50 ps more (run record r09). The trunk's nets get double width and
 spacing on M5 and M6.
 
-The eleven taps each serve one region, and their sites lie in the band
-between the memory rows or in the east column, never on a memory or in a
-halo. The north channels between the frame buffers are served by the band
-taps below them.
+The twelve taps each serve one region, and their sites lie in the band
+between the memory rows, in the east column or, for ``west_channel``, in the
+channel between the first two frame-buffer macros, never on a memory or in a
+halo. The clock-tree stage stops if a trunk or tap buffer lands on a memory or
+its halo. The other north channels are served by the band taps below them.
+``west_channel`` has a tap of its own because the packer's registers, which
+take the ``map_`` ports, lie there, 90 um above the band.
 
 ============  ==============  ===================  ===========
 tap           site (um)       region x, y (um)     hub
 ============  ==============  ===================  ===========
-west_north    (25, 105)       0-50, 90-204         west
+west_channel  (26, 150)       0-50, 150-204        west
+west_north    (25, 105)       0-50, 90-150         west
 west_south    (25, 70)        0-50, 0-90           west
 second_north  (75, 105)       50-100, 90-204       west
 second_south  (75, 70)        50-100, 0-90         west
@@ -346,31 +351,53 @@ east_south    (228, 40)       200-265, 0-65        east
 
 Below a tap, the sinks of one clock gate are grouped into leaves of at most 20
 flops, and the leaves, memory buffers and small gates into branches of at
-most 16. Each branch of a gated group gets its own copy of the gate, with the
-same enable and test enable, placed at the centre of its branch. A gate with
-fewer than 64 sinks is not copied. It stays whole in the tap that holds most
-of its sinks and acts as a leaf, sized by its load. Copying changes no
-register's function, and the enables' larger fan-out is buffered and timed
-like any other net. Every memory's clock pin is driven by a BUFx4 placed on
-the pin, hung on the branch of its own gate.
+most 10. The registers at the ``map_`` and ``cp_`` ports get leaves of their
+own. Each branch of a gated group gets its own copy of the gate, with the same
+enable and test enable, placed at the centre of its branch. A gate with fewer
+than 64 sinks is not copied. It stays whole in the tap that holds most of its
+sinks and acts as a leaf, sized by its load. Copying changes no register's
+function, and the enables' larger fan-out is buffered and timed like any
+other net. Every memory's clock pin is driven by a BUFx4 placed on the pin,
+hung on the branch of its own gate. The stages report each memory's arrival
+and the distance of its buffer from its pin (at most 2.3 um).
 
-The structure is balanced by sizing, with the latest tap as the target. The
-taps are slowed down first, a size at a time, then the branches and the
-leaves are moved a size up or down toward the target. A light tap is padded,
-never a heavy one. The clock-tree stage and the route stage report each
-tap's mean sink arrival and its range, and the port registers' arrivals.
+The latest tap sets the insertion target. A tap that is early by 30 ps or
+more gets LVT pad buffers ahead of it, and the taps are then slowed a size at
+a time, never sped up. Branches and leaves are then moved a size up or down
+toward the target, with branches kept at ICGx3 or larger and leaves at BUFx10
+or smaller, since a larger leaf loads its branch and makes every other leaf
+there late. Last, the port registers' leaves are moved toward their own mean,
+and a port leaf that is early at its smallest size gets one pad buffer. The
+clock-tree stage and the route stage report each tap's mean sink arrival and
+its range, and the port registers' arrivals.
 
-The first routed layout of the designed structure (run record r09) gives
-309.0 ps at the port registers against 400.5 ps in release 1.0, and 331 ps at
-the frame buffers against 485 ps. It misses three of release 1.1's targets:
-setup ends at -8.6 ps after routing, the port registers spread over 23.2 ps
-against 21 ps, and the hold repair adds 8,238 cells at the clock-tree and
-route stages, because the sinks under one tap still spread over up to 146 ps
-after balancing. So the default stays the builder's tree until the designed
-one meets timing after routing. Its clock power, the ECO's clock point (a
-tap-level branch beside the ECO reserve, loaded with spare clock gates) and
-the ECO on the designed structure are still to come, and neither design has
-been signed off with it.
+Scan is stitched again after the tree by ``flow/scan_restitch.tcl``: the flops
+of one leaf stay together in a chain and the leaves follow in placement
+order, so that about 2,000 of 25,900 scan hops cross between leaves instead
+of 11,000, and far fewer hold buffers sit on scan paths. New hops longer than
+10 um get a BUFx2 beside their source, so that a long scan wire does not load
+a flop on a critical path. The 12 chains stay within one flop of each other,
+with the ring flops at the tail of chain 11 behind the lockup latch.
+
+The late change's clock point is a BUFx16f branch on the tap over the
+sequencer's step registers (``fourth_south``), at the centre of those
+registers, loaded with 32 spare ICGx3 gates whose inputs are tied low. The
+late change adds 24 clock gates and 192 ``clk`` registers beside the
+sequencer, and no register of it lands near the reserve beside the
+kernel-spectra memory, so the clock point stands by the sequencer, not by the
+reserve. The ECO takes the spare gates for its new gates and hangs its new
+ungated registers on buffers of their own on the same branch, so no net that
+clocks a frozen register gains a load.
+
+In the routed layout (run record r10) the port registers see 321.7 ps, within
+14.7 ps of each other, the taps' mean sink arrivals lie within 19.0 ps, the
+frame buffers see 337.6 ps and the phase table 347.8 ps, and setup and hold
+meet with +11.5 ps and +14.5 ps. The hold repair adds 4,742 cells, against
+12,872 for the builder's tree counted the same way. On the ECO, the frozen
+registers in the south-east come out up to 9.7 ps later, because the new
+wires beside their clock nets add load once extracted, and the new registers
+arrive 25 to 51 ps after the frozen ones under their tap, so release 1.1's
+2 ps and 30 ps for the ECO are not met yet.
 
 ``ring_clk`` keeps the tree builder's own small tree in both structures.
 
