@@ -27,6 +27,8 @@ r08    a02d248  ECO sign-off   1      123,032  53,024      +8.8     0     +9.3  
 r08    03caa12  ECO, route     1      123,014  53,024      +5.7     0     +12.9   0         0
 r08    03caa12  ECO sign-off   1      123,014  53,024      +11.8    0     +9.3    n/a       0
 r09    567ea08  route, GDS     1      116,737  53,024      -8.6     -35   +13.1   2         0
+r10    f9e2f5a  route, GDS     1      111,406  53,024      +11.5    0     +14.5   2         0
+r11    f9e2f5a  sign-off       1      111,406  53,024      +15.2    0     +10.8   n/a       0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -44,7 +46,10 @@ r07 is "Release run" (the ECO's clocks and hold, and both designs through one
 the release bars, and the ECO's clock buffers shared) and r09 is "Designed
 clock structure, first routed layout" (``CLOCK_STRUCTURE = designed``, which
 is not the default build; the route row is the flow's own report, and the
-overflow is the last global route's 2 tracks). The r04
+overflow is the last global route's 2 tracks), r10 is "Designed clock
+structure, closure and the ECO on it" and r11 is "Sign-off of the designed
+clock structure" (``make signoff CLOCK_STRUCTURE=designed``, SIGNOFF FAIL on
+clocks and rtl). The r04
 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
