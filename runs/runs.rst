@@ -27,7 +27,7 @@ r08    a02d248  ECO sign-off   1      123,032  53,024      +8.8     0     +9.3  
 r08    03caa12  ECO, route     1      123,014  53,024      +5.7     0     +12.9   0         0
 r08    03caa12  ECO sign-off   1      123,014  53,024      +11.8    0     +9.3    n/a       0
 r09    567ea08  route, GDS     1      116,737  53,024      -8.6     -35   +13.1   2         0
-r10    f9e2f5a  route, GDS     1      111,406  53,024      +11.5    0     +14.5   2         0
+r10    f9e2f5a  route, GDS     1      111,406  53,024      +11.5    0     +14.5   3         0
 r11    f9e2f5a  sign-off       1      111,406  53,024      +15.2    0     +10.8   n/a       0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
