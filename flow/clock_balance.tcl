@@ -8,9 +8,14 @@ set size_ladders {
      BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 }
 
-# Moves an instance one size up (step 1) or down (step -1) on its ladder.
+# Moves an instance one size up (step 1) or down (step -1) on its ladder, never below the size
+# that the slew bound set for it.
 proc resize {inst step} {
     set master [[$inst getMaster] getName]
+    if {$step < 0 && [dict exists $::size_floors [$inst getName]]
+        && [dict get $::size_floors [$inst getName]] eq $master} {
+        return 0
+    }
     foreach ladder $::size_ladders {
         set index [lsearch -exact $ladder $master]
         if {$index < 0} continue
@@ -75,13 +80,59 @@ proc leaf_arrival {pin} {
     return [pin_arrival [lindex $loads 0]]
 }
 
-# Measures every leaf's sink arrival and returns {tap branch leaf_pin arrival} entries.
+# The worst clock slew at the registers that a leaf or small gate drives, at the slow corner.
+proc leaf_slew {inst} {
+    set worst 0.0
+    foreach pin [loads_of $inst] {
+        set slew [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Grows each leaf whose registers see more clock slew than the bound, and keeps it from being
+# shrunk below that size again.
+proc bound_leaf_slews {entries} {
+    set grown 0
+    foreach entry $entries {
+        set leaf [leaf_behind [[lindex $entry 2] getInst]]
+        if {[[$leaf getMaster] isBlock]} continue
+        if {[leaf_slew $leaf] > $::leaf_slew_limit && [resize $leaf 1]} {
+            dict set ::size_floors [$leaf getName] [[$leaf getMaster] getName]
+            incr grown
+        }
+    }
+    return $grown
+}
+
+# Whether a cell of the tree clocks registers itself, as a leaf does.
+proc drives_registers {inst} {
+    foreach pin [loads_of $inst] {
+        set master [[$pin getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|ICG)} [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Measures every leaf's sink arrival and returns {tap branch leaf_pin arrival} entries. A small
+# gate on the tap itself is its own branch and leaf.
 proc measure_leaves {} {
     set entries {}
     foreach {name cell site driver region} $::clock_taps {
         foreach branch_pin [[$::block findNet clk_${name}_out] getITerms] {
             if {[$branch_pin isOutputSignal]} continue
             set branch [$branch_pin getInst]
+            if {[drives_registers $branch]} {
+                set arrival [leaf_arrival $branch_pin]
+                if {$arrival ne ""} {
+                    lappend entries [list $name $branch $branch_pin $arrival]
+                }
+                continue
+            }
             foreach leaf_pin [loads_of $branch] {
                 set arrival [leaf_arrival $leaf_pin]
                 if {$arrival ne ""} {
@@ -94,19 +145,18 @@ proc measure_leaves {} {
 }
 
 # settings
-# The placement's estimates serve the clock-tree stage, the global routes the route stage.
+# The placement's estimates serve the clock-tree stage; the route stage extracts the routed wires.
 if {![info exists balance_estimate]} {
     set balance_estimate -placement
+}
+if {![info exists balance_parasitics]} {
+    set balance_parasitics [list estimate_parasitics $balance_estimate]
 }
 if {![info exists port_leaves]} {
     set port_leaves {}
 }
 if {![info exists port_register_names]} {
-    set port_register_names {}
-    foreach cell [concat [get_fanout -from [get_ports {map_* cp_*}] -endpoints_only -only_cells] \
-                         [get_fanin -to [get_ports {map_* cp_*}] -startpoints_only -only_cells]] {
-        dict set port_register_names [get_full_name $cell] 1
-    }
+    set port_register_names [clock_port_registers]
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -114,6 +164,9 @@ set dbu [$block getDefUnits]
 set balance_tolerance 5.0
 set leaf_tolerance 6.0
 set port_tolerance 2.5
+if {![info exists size_floors]} {
+    set size_floors {}
+}
 
 # A tap that is early by a whole pad stage or more gets pad buffers ahead of it, which the sizing
 # rounds then tune. A port leaf that is early at its smallest size gets one pad buffer.
@@ -127,6 +180,10 @@ set port_pad_cell BUFx2_ASAP7_75t_R
 set smallest_branches {ICGx3_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set largest_leaves {BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
+# A port leaf shrinks no further than these. A weaker leaf's delay follows its wires so closely
+# that the global routes misjudged it by up to 20 ps; an early port leaf gets pad buffers instead.
+set smallest_port_leaves {BUFx4_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+
 # rounds
 # The latest tap sets the target. The taps are padded and sized first, then the branches, the
 # leaves and last the port registers' leaves, one size a round, so that a level starts from the
@@ -137,8 +194,13 @@ if {![info exists balance_levels]} {
 set round 0
 foreach level $balance_levels {
     incr round
-    estimate_parasitics $balance_estimate
+    {*}$balance_parasitics
     set entries [measure_leaves]
+    set grown [bound_leaf_slews $entries]
+    if {$grown > 0} {
+        {*}$balance_parasitics
+        set entries [measure_leaves]
+    }
     array unset tap_arrivals
     array unset branch_arrivals
     foreach entry $entries {
@@ -202,20 +264,73 @@ foreach level $balance_levels {
             if {[llength $port_entries] == 0} {
                 error "clock_balance: no leaf drives a port register ([dict size $port_register_names] known)"
             }
-            set port_mean [mean [lmap entry $port_entries {lindex $entry 3}]]
+            set port_arrivals [lmap entry $port_entries {lindex $entry 3}]
+            set port_mean [mean $port_arrivals]
+            puts [format "clock_balance: port leaves %d, mean %.1f ps, %.1f to %.1f ps" [llength $port_entries] \
+                $port_mean [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
+
+            # A branch whose leaves all clock port registers moves as one, by its driver: growing
+            # every leaf of one branch loads the driver and makes them all later.
+            set branch_ports {}
+            foreach entry $port_entries {
+                dict lappend branch_ports [lindex $entry 1] [lindex $entry 3]
+            }
+            set moved_branches {}
+            dict for {branch arrivals} $branch_ports {
+                if {[llength $arrivals] != [llength [loads_of $branch]]} continue
+                set branch_mean [mean $arrivals]
+                set step 0
+                if {$branch_mean > $port_mean + $port_tolerance} {
+                    set step 1
+                } elseif {$branch_mean < $port_mean - $port_tolerance
+                          && [[$branch getMaster] getName] ni $smallest_branches} {
+                    set step -1
+                }
+                if {$step != 0 && [resize $branch $step]} {
+                    incr changes
+                    dict set moved_branches $branch 1
+                }
+            }
+
+            # Other port leaves are sized, and one that is early at its smallest gets pad buffers,
+            # up to three.
             foreach entry $port_entries {
                 lassign $entry name branch leaf_pin arrival
+                if {[dict exists $moved_branches $branch]} continue
                 set leaf [leaf_behind [$leaf_pin getInst]]
                 set leaf_pin [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
                 if {$arrival > $port_mean + $port_tolerance} {
-                    incr changes [resize $leaf 1]
+                    if {[[$leaf getMaster] getName] ni $largest_leaves} {
+                        incr changes [resize $leaf 1]
+                    } elseif {[string match ICG* [[$leaf getMaster] getName]] && [llength [loads_of $branch]] > 1
+                              && [$leaf_pin getNet] eq [[output_term $branch] getNet]} {
+                        # A small gate that is late at its largest size gets a branch buffer of
+                        # its own on the tap, as the tree gives the port registers' gates.
+                        set index 1
+                        while {[$block findInst clk_port_branch_$index] ne "NULL"} {
+                            incr index
+                        }
+                        set buffer [odb::dbInst_create $block [$db findMaster $branch_cell] clk_port_branch_$index]
+                        $buffer setLocation {*}[$leaf getLocation]
+                        $buffer setPlacementStatus PLACED
+                        [$buffer findITerm A] connect [$block findNet clk_${name}_out]
+                        set net [odb::dbNet_create $block clk_port_branch_${index}_out]
+                        $net setSigType CLOCK
+                        [$buffer findITerm Y] connect $net
+                        $leaf_pin disconnect
+                        $leaf_pin connect $net
+                        incr changes
+                    }
                 } elseif {$arrival < $port_mean - $port_tolerance} {
-                    set resized [resize $leaf -1]
+                    set resized 0
+                    if {[[$leaf getMaster] getName] ni $smallest_port_leaves} {
+                        set resized [resize $leaf -1]
+                    }
                     incr changes $resized
 
                     set pad_name [$leaf getName]_pad
                     if {!$resized && $arrival < $port_mean - 2 * $port_tolerance
-                        && [llength [get_cells -quiet ${pad_name}*]] == 0} {
+                        && [llength [get_cells -quiet ${pad_name}*]] < 3} {
                         lassign [$leaf getLocation] x y
                         insert_buffer -buffer_cell $port_pad_cell -load_pins [get_pins "[$leaf getName]/[[$leaf_pin getMTerm] getName]"] \
                             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -234,14 +349,31 @@ foreach level $balance_levels {
                 if {$arrival > $clock_target + $tolerance
                     && [[$leaf getMaster] getName] ni $largest_leaves} {
                     incr changes [resize $leaf 1]
-                } elseif {$arrival < $clock_target - $tolerance} {
+                } elseif {$arrival < $clock_target - $tolerance
+                          && !([dict exists $port_leaves [$leaf getName]]
+                               && [[$leaf getMaster] getName] in $smallest_port_leaves)} {
                     incr changes [resize $leaf -1]
                 }
             }
         }
     }
     set arrivals [lmap entry $entries {lindex $entry 3}]
-    puts [format "clock_balance: round %d (%s), target %.1f ps, sinks %.1f to %.1f ps, mean %.1f ps, %d cells resized" \
+    puts [format "clock_balance: round %d (%s), target %.1f ps, sinks %.1f to %.1f ps, mean %.1f ps, %d cells resized, %d grown for slew" \
         $round $level $clock_target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-        [mean $arrivals] $changes]
+        [mean $arrivals] $changes $grown]
 }
+
+# The last round's sizes get the slew bound too, unless the caller measures again itself.
+if {[info exists balance_final_check] && !$balance_final_check} {
+    return
+}
+{*}$balance_parasitics
+set grown [bound_leaf_slews [measure_leaves]]
+set worst_slew 0.0
+foreach entry [measure_leaves] {
+    set leaf [leaf_behind [[lindex $entry 2] getInst]]
+    if {[[$leaf getMaster] isBlock]} continue
+    set worst_slew [expr {max($worst_slew, [leaf_slew $leaf])}]
+}
+puts [format "clock_balance: %d leaves grown for slew at the end, worst register clock slew %.1f ps by %s, against %.1f ps" \
+    $grown $worst_slew [lindex $balance_parasitics 0] $leaf_slew_limit]

@@ -38,7 +38,25 @@ set branch_cell BUFx12f_ASAP7_75t_R
 set gate_cell ICGx5_ASAP7_75t_R
 set memory_cell BUFx4_ASAP7_75t_R
 
+# Clock slew at the registers, at the slow corner, that the balancing keeps each leaf and small
+# gate under. The specification bounds clock-pin slew at 60 ps at the typical corner. On the
+# routed layout the slow corner's clock slews were 1.31 to 1.57 times the typical ones, so 72 ps
+# at the slow corner keeps the typical under 55 ps.
+set leaf_slew_limit 72.0
+
 # clock point of the late change: its branch cell and spare gates (24 new gates, and room)
 set eco_point_cell BUFx16f_ASAP7_75t_R
 set eco_spare_cell ICGx3_ASAP7_75t_R
 set eco_spare_gates 32
+
+# Registers on the paths of the ports that clk times: the map_ and cp_ interfaces, which the chip
+# balances its tree against, and the scan ports' chain heads and tails. The specification holds
+# all of them within 5% of the period of their mean arrival (sign-off's port skew).
+proc clock_port_registers {{patterns {map_* cp_* scan_in* scan_out*}}} {
+    set names {}
+    foreach cell [concat [get_fanout -from [get_ports $patterns] -endpoints_only -only_cells] \
+                         [get_fanin -to [get_ports $patterns] -startpoints_only -only_cells]] {
+        dict set names [get_full_name $cell] 1
+    }
+    return $names
+}

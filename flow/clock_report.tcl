@@ -36,6 +36,18 @@ foreach cell $port_registers {
     }
 }
 report_arrivals "port registers" $port_clock_pins
+
+# The scan ports' chain heads and tails, which sign-off holds to the same mean as the above.
+# Chain 11 ends in the ring's domain.
+set scan_clock_pins {}
+set core_scan_outputs [lsearch -all -inline -not -exact [lmap port [get_ports scan_out*] {get_full_name $port}] {scan_out[11]}]
+foreach cell [concat [get_fanout -from [get_ports scan_in*] -endpoints_only -only_cells] \
+                     [get_fanin -to [get_ports $core_scan_outputs] -startpoints_only -only_cells]] {
+    if {[get_property $cell ref_name] ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+        lappend scan_clock_pins {*}[get_pins -quiet -of_objects $cell -filter {name == CLK}]
+    }
+}
+report_arrivals "scan port registers" $scan_clock_pins
 report_arrivals "phase table" [get_pins {gen_lane*.u_lane.u_updater.u_phase.u_macro/clk}]
 report_arrivals "frame buffer" [get_pins {gen_lane*.u_lane.gen_frame*.u_frame.u_macro/clk}]
 report_arrivals "ring node" [get_pins -quiet -of_objects [get_cells -quiet u_ring_node.*] -filter {name == CLK}]
@@ -53,8 +65,18 @@ if {[llength [get_cells -quiet clk_root]] > 0} {
         foreach branch_pin [[$report_block findNet clk_${name}_out] getITerms] {
             if {[$branch_pin isOutputSignal]} continue
             set branch [$branch_pin getInst]
+            set leaf_pins {}
             foreach leaf_pin [[[$branch findITerm [expr {[string match ICG* [[$branch getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
                 if {[$leaf_pin isOutputSignal]} continue
+                lappend leaf_pins $leaf_pin
+                # A small gate on the tap clocks its registers itself and counts as one leaf.
+                if {![regexp {^(BUF|ICG)} [[[$leaf_pin getInst] getMaster] getName]]
+                    && ![[[$leaf_pin getInst] getMaster] isBlock]} {
+                    set leaf_pins [list $branch_pin]
+                    break
+                }
+            }
+            foreach leaf_pin $leaf_pins {
                 set leaf [$leaf_pin getInst]
                 set sink $leaf_pin
 

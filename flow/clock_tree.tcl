@@ -192,13 +192,10 @@ foreach {name cell site driver region} $clock_taps {
 
 # port registers
 # The registers at the map_ and cp_ ports get leaves of their own, which the balancing holds
-# closer to the target, because the chip times those ports against one insertion delay.
-set port_register_names {}
+# closer to the target, because the chip times those ports against one insertion delay. The
+# scan ports' registers change when scan is stitched again, and are balanced after that.
+set port_register_names [clock_port_registers {map_* cp_*}]
 set port_leaves {}
-foreach cell [concat [get_fanout -from [get_ports {map_* cp_*}] -endpoints_only -only_cells] \
-                     [get_fanin -to [get_ports {map_* cp_*}] -startpoints_only -only_cells]] {
-    dict set port_register_names [get_full_name $cell] 1
-}
 
 # leaves and branches
 # Under each tap, the sinks of one gate (or the ungated sinks) are grouped into leaves of at
@@ -208,6 +205,7 @@ foreach cell [concat [get_fanout -from [get_ports {map_* cp_*}] -endpoints_only 
 set leaf_count 0
 set branch_count 0
 set copy_count 0
+set port_gate_count 0
 dict for {key units} $groups {
     lassign $key top_name tap
     array unset item_xy
@@ -234,6 +232,35 @@ dict for {key units} $groups {
             dict set port_leaves $name 1
         }
         lappend items $name
+    }
+
+    # A small gate that clocks port registers gets a branch buffer of its own. Its own delay
+    # exceeds a leaf buffer's by more than the port registers' bound, so among other leaves it
+    # arrives late even at its largest size; its own branch can be sized to bring it in.
+    if {$top_name eq ""} {
+        foreach item $items {
+            if {![info exists unit_inst($item)]} continue
+            set gate $unit_inst($item)
+            set port_gate 0
+            foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[dict exists $port_register_names [string map {\\ {}} [[$pin getInst] getName]]]} {
+                    set port_gate 1
+                    break
+                }
+            }
+            if {!$port_gate} continue
+            set loads [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+            $gate swapMaster [$db findMaster [small_gate_cell $loads]]
+            lassign $item_xy($item) x y
+            set inst [new_cell $branch_cell clk_branch_[incr branch_count] $x $y]
+            [$inst findITerm A] connect [node_net clk_$tap]
+            set branch_net [new_clock_net [$inst getName]]
+            [$inst findITerm Y] connect $branch_net
+            move_pin [$gate findITerm CLK] $branch_net
+            dict set port_leaves [$gate getName] 1
+            set items [lsearch -all -inline -not -exact $items $item]
+            incr port_gate_count
+        }
     }
 
     set copies 0
@@ -294,7 +321,7 @@ dict for {key units} $groups {
     }
 }
 puts "clock_tree: [llength $sinks] sinks, [dict size $groups] groups, $leaf_count leaf buffers,\
-      $branch_count branch buffers, $copy_count gate copies"
+      $branch_count branch buffers, $copy_count gate copies, $port_gate_count port register gates on branches of their own"
 
 # Gates that lost all their sinks to copies in other taps would be left unloaded.
 foreach {name count} $gate_sinks {

@@ -69,6 +69,12 @@ if {$::env(CLOCK_STRUCTURE) eq "designed"} {
     source flow/scan_restitch.tcl
     detailed_placement
 
+    # The new chains' heads and tails are port registers too, held to the port registers' mean.
+    set port_register_names [clock_port_registers]
+    set balance_levels {port port port port}
+    source flow/clock_balance.tcl
+    detailed_placement
+
     # The gate copies share their enables, whose nets now need buffers.
     repair_design
     detailed_placement

@@ -40,17 +40,6 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 incr hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]
 puts "global_route: hold repair added $hold_cells cells"
 
-# The port registers of the designed clk structure are balanced once more on the global routes,
-# which foretell the extracted clock wires better than the placement's estimate.
-if {[llength [get_cells -quiet clk_root]] > 0} {
-    source flow/clock_plan.tcl
-    set stage global_route
-    source flow/clock_report.tcl
-    set balance_estimate -global_routing
-    set balance_levels {port port port port port port}
-    source flow/clock_balance.tcl
-    set stage route
-}
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion.rpt
@@ -67,6 +56,53 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # rounds reroute what they change, and a last detailed route mends what the extraction left.
 repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin 10 \
     -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
+
+# port registers on the extracted routes
+# The leaves of the designed structure's port registers are sized once more on the routed
+# wires, since neither the placement's estimate nor the global routes foretold their arrivals
+# within the port registers' bound. Each of three passes routes in detail what is open, extracts,
+# sizes the port leaves one round on those parasitics, legalizes the changed cells and gives
+# their nets new global routes, which the next pass's detailed route wires.
+proc parasitics_extracted {} {}
+if {[llength [get_cells -quiet clk_root]] > 0} {
+    source flow/clock_plan.tcl
+    set balance_parasitics parasitics_extracted
+    set balance_levels {port}
+    set balance_final_check 0
+    foreach pass {1 2 3} {
+        detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+        set stage routed_$pass
+        extract_parasitics -ext_model_file $rules
+        source flow/clock_report.tcl
+        set before {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        global_route -start_incremental
+        source flow/clock_balance.tcl
+        detailed_placement
+        set changed_nets {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name]
+                && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set changed_nets [$net getName] $net
+                }
+            }
+        }
+        dict for {name net} $changed_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+        puts "route: pass $pass of the port leaves on the extracted routes, [dict size $changed_nets] nets routed again"
+    }
+    set stage route
+}
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
