@@ -142,7 +142,30 @@ puts "eco: after repair, setup [format %.1f [sta::worst_slack -max]] ps,\
       hold [format %.1f [sta::worst_slack -min]] ps"
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# A route that ends with markers is run again, up to three times. Before each new run the nets
+# named at the markers, clock nets aside, lose their wires and get new global routes, so that
+# the router is not held to the paths that crowded them.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    set text [read [set report [open $reports/route_drc.rpt]]]
+    close $report
+    set markers [regexp -all -line {^violation type:} $text]
+    puts "eco: detailed route $attempt ended with $markers markers"
+    if {$markers == 0 || $attempt == 4} break
+    set crowded {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+            dict set crowded $name $net
+        }
+    }
+    global_route -start_incremental
+    dict for {name net} $crowded {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+    puts "eco: [dict size $crowded] nets at the markers routed again"
+}
 check_antennas -report_file $reports/antenna.rpt
 
 # fill
