@@ -65,6 +65,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 clock_gates: as_enables
+cloned_gates: ${EQUIV_CLONED_GATES:-refuse}
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/hints']
