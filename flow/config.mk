@@ -30,6 +30,7 @@ export MAX_ROUTING_LAYER = M7
 # and the hold margin, derived in the plan, applies at both.
 export MAX_SKEW ?= 30
 
-# clk structure: designed (plan, section Clocks) or builder (the tree builder's, release 1.0)
-export CLOCK_STRUCTURE ?= builder
+# clk structure: designed (plan, section Clocks; release 1.1) or builder (the tree builder's,
+# release 1.0)
+export CLOCK_STRUCTURE ?= designed
 export HOLD_MARGIN ?= 10
