@@ -92,6 +92,7 @@ check-route: $(ROUTE_DB)
 unit-targets:
 	$(MAKE) -C tests/unit/targets
 	$(MAKE) -C tests/unit/integration_tables
+	$(MAKE) -C tests/unit/gate_copies
 
 model-test:
 	$(MAKE) -C model model-test
