@@ -61,15 +61,13 @@ $(ECO_HINTS)/hints.lec: $(ECO_NETLIST) $(ECO_DB)
 	    $(ECO_SYNTH_DIR)/hints/hints.lec > $@
 	grep -q "^guide .* synthesized$$" $@
 
-# the same modes as the frozen design's (equiv.mk)
 eco-equiv: $(ECO_HINTS)/hints.lec
-	for mode in $(EQUIV_MODES); do \
-	    budget=$$([ $$mode = reset ] && echo $(EQUIV_RESET_BUDGET) || echo 900); \
-	    cd $(abspath $(ECO_TREE)) && PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" \
-	        PYTHON=$(PYTHON) SYNTH="$(SYNTH)" EQUIVALENCE="$(EQUIVALENCE)" EQUIV_BUDGET=$$budget \
-	        tools/equiv.sh $$mode $(abspath $(ECO_ROUTED_NETLIST)) $(abspath $(ECO_HINTS)) $(abspath $(ECO_EQUIV_DIR))/$$mode \
-	        || exit 1; \
-	done
+	cd $(ECO_TREE) && PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" \
+	    PYTHON=$(PYTHON) SYNTH="$(SYNTH)" EQUIVALENCE="$(EQUIVALENCE)" \
+	    tools/equiv.sh replace $(abspath $(ECO_ROUTED_NETLIST)) $(abspath $(ECO_HINTS)) $(abspath $(ECO_EQUIV_DIR))/replace
+	cd $(ECO_TREE) && PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" \
+	    PYTHON=$(PYTHON) SYNTH="$(SYNTH)" EQUIVALENCE="$(EQUIVALENCE)" \
+	    tools/equiv.sh reset $(abspath $(ECO_ROUTED_NETLIST)) $(abspath $(ECO_HINTS)) $(abspath $(ECO_EQUIV_DIR))/reset
 
 # scan shift through the ECO's chains, with the frozen flow's testbench and the ECO's chain listing
 eco-scan-shift: $(ECO_DB)

@@ -9,19 +9,13 @@ EQUIV_RUN = PYTHON=$(PYTHON) SYNTH="$(SYNTH)" EQUIVALENCE="$(EQUIVALENCE)" tools
 .PHONY: equiv equiv-probe
 
 # From any power-up, then from the resets. The designed clk structure copies clock gates by
-# tap, so its registers pair with the RTL's only if a register may take a copy of its clock gate
-# (cloned_gates), and each copy's latch powers up on its own: from such a state the registers
-# under two copies of one gate can take the first edge apart, which the RTL cannot, so that
-# structure is proved from the resets only, with a longer budget.
-EQUIV_MODES := $(if $(filter designed,$(CLOCK_STRUCTURE)),reset,replace reset)
-export EQUIV_CLONED_GATES := $(if $(filter designed,$(CLOCK_STRUCTURE)),allow,refuse)
-EQUIV_RESET_BUDGET ?= 3000
+# tap: equiv.sh then first proves each copy's enable equal to its gate's and folds the copies into
+# their gates (EQUIV_GATE_COPIES). The ECO's equivalence does the same.
+export EQUIV_GATE_COPIES := $(if $(filter designed,$(CLOCK_STRUCTURE)),fold,keep)
 
 equiv: $(ROUTE_DB)
-	for mode in $(EQUIV_MODES); do \
-	    budget=$$([ $$mode = reset ] && echo $(EQUIV_RESET_BUDGET) || echo 900); \
-	    EQUIV_BUDGET=$$budget $(EQUIV_RUN) $$mode $(ROUTED_NETLIST) $(SYNTH_HINTS) $(EQUIV_DIR)/$$mode || exit 1; \
-	done
+	$(EQUIV_RUN) replace $(ROUTED_NETLIST) $(SYNTH_HINTS) $(EQUIV_DIR)/replace
+	$(EQUIV_RUN) reset $(ROUTED_NETLIST) $(SYNTH_HINTS) $(EQUIV_DIR)/reset
 
 # The probe turns one OA22 into an AO22 and passes only if the proof from the resets ends in a
 # counterexample. From any power-up the checker ends such a run without an answer (exit 2),

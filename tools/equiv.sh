@@ -65,7 +65,6 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 clock_gates: as_enables
-cloned_gates: ${EQUIV_CLONED_GATES:-refuse}
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/hints']
@@ -81,6 +80,40 @@ EOF
 if [ "$mode" = reset ]; then
     echo "reset: {rst_n: 0, ring_rst_n: 0}" >> "$work/job.yaml"
     echo "reset_cycles: 4" >> "$work/job.yaml"
+fi
+
+# clock gate copies
+# The designed clock structure copies clock gates by tap. The netlist with each copy's enable and
+# test enable on its gate's nets is first proved equal to the netlist, register by register, so
+# that every copy's enable equals its gate's; then the copies' loads go onto their gates, and that
+# folded netlist is the one compared with the RTL below.
+if [ "${EQUIV_GATE_COPIES:-keep}" = fold ]; then
+    mv "$work/in/net.v" "$work/in/routed.v"
+    "$python" scripts/merge_gate_copies.py "$work/in/routed.v" --rewired "$work/in/rewired.v" \
+        --folded "$work/in/net.v" --top "$DESIGN_NAME"
+    cat > "$work/copies.yaml" <<EOF
+input_paths:
+  - ['in/routed.v', 'in/ref.v.boxes']
+  - ['in/rewired.v', 'in/ref.v.boxes']
+verilog_design1_top: '$DESIGN_NAME'
+verilog_design2_top: '$DESIGN_NAME'
+liberty_files: [${quoted%, }]
+registers: paired
+clock: ['clk', 'ring_clk']
+clock_gates: as_cells
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+threads: $THREADS
+budget_wall_s: ${EQUIV_BUDGET:-900}
+report_json: copies_report.json
+log_file: copies_eqcheck.log
+trace_vcd: copies_difference.vcd
+EOF
+    status=0
+    (cd "$work" && $equivalence --config copies.yaml > copies.log 2>&1) || status=$?
+    grep -E "Verdict" "$work/copies.log" | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || tail -20 "$work/copies.log"
+    echo "equiv: gate copies' enables, exit $status"
+    [ $status -eq 0 ] || exit $status
 fi
 
 # proof
