@@ -287,9 +287,10 @@ block's insertion through it.
      - Taps where the sinks are, in the band and the east column, with the
        north channels fed from band taps. The latest tap sets the target, and
        lighter taps are padded to it, never a heavy one.
-     - the clock-tree and route stages' report of each tap's sink arrivals;
-       the target check of the port registers' spread (21 ps), not yet met
-       (23.2 ps in run record r09)
+     - the clock-tree and route stages' report of each tap's sink arrivals
+       (19.0 ps over the taps' means in run record r12); the target check of
+       the port registers' spread (21 ps), met with 9.7 ps in run record r12
+       after 23.2 ps in r09
    * - R19
      - moderate
      - Nine region centres and five northern branch points fall on memories
@@ -298,8 +299,9 @@ block's insertion through it.
        construction.
      - Every trunk and tap buffer has a named site in the plan, each in the
        band or the east column, clear of memories and halos.
-     - the same tap report; a placement check that no trunk buffer lies on
-       a memory or in a halo is still to be written
+     - the same tap report, and the clock-tree stage's check of every trunk
+       and tap buffer against the memories and their halos, which stops the
+       stage on an overlap
    * - R20
      - serious
      - A 300 ps insertion target does not follow from the stages. The port
@@ -309,8 +311,8 @@ block's insertion through it.
      - The plan's stage budget from each stage's delay at its real load,
        with six stages below the port, LVT buffers on the trunk and the taps,
        and ICGx5 gate copies. The bound is 340 ps, and the budget gives 320.
-     - the route stage's port-register arrival line (309.0 ps in run record
-       r09) and the target check
+     - the route stage's port-register arrival line (324.8 ps in run record
+       r12) and the target check
    * - R21
      - serious
      - The ECO's 24 new clock gates hung on a tap net add about 50 fF and
@@ -321,8 +323,10 @@ block's insertion through it.
      - The frozen tree carries the ECO's clock point, a tap-level branch
        beside the ECO reserve loaded with spare clock gates, which the ECO
        takes. No frozen register's arrival may move by more than 2 ps.
-     - the ECO stage's report of every frozen register's arrival change and
-       the ECO's sign-off; not built yet
+     - the ECO stage's report of every frozen register's arrival change
+       against the frozen route's, and the ECO's sign-off; the clock point is
+       built (plan, section Clocks), and the 2 ps bound is not met yet
+       (run record r12)
    * - R22
      - moderate
      - The chip balanced its tree to the handed-off insertion (398.1 ps SS,
@@ -334,8 +338,10 @@ block's insertion through it.
        window and say that it has moved and that the chip's tree must be
        balanced again. Tables, SDC and Liberty are generated afresh for both
        designs.
-     - ``make handoff`` and the integration tables of release 1.1; not done
-       while the builder's tree is the default
+     - ``make handoff`` and ``make integration-tables``, which ``make
+       signoff`` runs afresh for both designs; the integration notes give
+       release 1.1's windows at each corner from the routed layout of
+       commit 75558f8 (section Clocks)
 
 Review of the late change
 -------------------------

@@ -293,14 +293,14 @@ the port registers is about 400 ps at the slow corner. The depth comes from a
 few clock gates with thousands of sinks each: the transform's gate alone
 drives 14,448 flops spread over the whole die, so below it the builder puts up
 to four levels, and pads every other branch to match. That tree stays in the
-flow as ``CLOCK_STRUCTURE = builder`` (the default), so that release 1.0 is
-rebuilt from its commit and from the current one alike.
+flow as ``CLOCK_STRUCTURE = builder``, so that release 1.0 is rebuilt from its
+commit and from the current one alike.
 
 Designed structure
 ~~~~~~~~~~~~~~~~~~
 
 Release 1.1 replaces it with a structure of our own
-(``CLOCK_STRUCTURE = designed``), built by ``flow/clock_tree.tcl`` from the
+(``CLOCK_STRUCTURE = designed``, the default build), built by ``flow/clock_tree.tcl`` from the
 sites in ``flow/clock_plan.tcl`` and balanced by ``flow/clock_balance.tcl``.
 Every sink passes the same six stages below the pin:
 
@@ -355,21 +355,86 @@ most 10. The registers at the ``map_`` and ``cp_`` ports get leaves of their
 own. Each branch of a gated group gets its own copy of the gate, with the same
 enable and test enable, placed at the centre of its branch. A gate with fewer
 than 64 sinks is not copied. It stays whole in the tap that holds most of its
-sinks and acts as a leaf, sized by its load. Copying changes no register's
-function, and the enables' larger fan-out is buffered and timed like any
-other net. Every memory's clock pin is driven by a BUFx4 placed on the pin,
-hung on the branch of its own gate. The stages report each memory's arrival
-and the distance of its buffer from its pin (at most 2.3 um).
+sinks and acts as a leaf, sized by its load. A small gate that clocks port
+registers gets a branch buffer of its own, because an ICG's own delay exceeds
+a leaf buffer's by more than the port registers' bound, and among other
+leaves it arrived 11 ps late at its largest size. Copying changes no
+register's function, and the enables' larger fan-out is buffered and timed
+like any other net. Every memory's clock pin is driven by a BUFx4 placed on
+the pin, hung on the branch of its own gate. The stages report each memory's
+arrival and the distance of its buffer from its pin (at most 2.3 um).
 
 The latest tap sets the insertion target. A tap that is early by 30 ps or
 more gets LVT pad buffers ahead of it, and the taps are then slowed a size at
 a time, never sped up. Branches and leaves are then moved a size up or down
 toward the target, with branches kept at ICGx3 or larger and leaves at BUFx10
 or smaller, since a larger leaf loads its branch and makes every other leaf
-there late. Last, the port registers' leaves are moved toward their own mean,
-and a port leaf that is early at its smallest size gets one pad buffer. The
-clock-tree stage and the route stage report each tap's mean sink arrival and
-its range, and the port registers' arrivals.
+there late. Last, the port registers' leaves are moved toward their own mean.
+A branch whose leaves all clock port registers is sized as one, by its
+driver, since growing every leaf of a branch loads the driver and makes all
+of them later. A port leaf stays at BUFx4 or ICGx3 or larger, because a
+weaker leaf's delay follows its wires so closely that no estimate before
+routing foretold it, and one that is still early gets up to three pad
+buffers. A small gate that is late at its largest size gets a branch buffer
+of its own.
+
+The port registers are those that sign-off holds within 5% of the period of
+their mean arrival: the registers at the ``map_`` and ``cp_`` ports, which the
+chip balances its tree against, and the heads and tails of the scan chains at
+the ``scan_in`` and ``scan_out`` ports. The chains change when scan is
+stitched again after the tree, so their ends join the port registers' rounds
+after that. Every leaf and small gate is also held to 72 ps of clock slew at
+its registers at the slow corner: the specification bounds clock-pin slew at
+60 ps at the typical corner, and on the routed layout the slow corner's clock
+slews were 1.31 to 1.57 times the typical ones. A leaf grown for slew is not
+shrunk again.
+
+Neither the placement's estimate nor the global routes foretold the port
+leaves' arrivals within the 21 ps bound: leaves that the global routes showed
+10 to 20 ps early came out late once routed. So the route stage balances the
+port leaves once more on the extracted routes, after the timing repair, in
+three passes. Each pass extracts, sizes the port leaves one round, legalizes
+the changed cells and routes their nets again.
+
+The clock-tree and route stages report each tap's mean sink arrival and its
+range, the port registers' arrivals, the scan ports' registers' arrivals and
+each memory's.
+
+Each memory's clock arrival may move within a window that its paths allow. A
+later memory clock gives its address and write data more setup time and less
+hold, and its read data less setup time and more hold, so the window is the
+arrival less the smaller of the setup slack into the memory and the hold
+slack out of it, to the arrival plus the hold slack into the memory less the
+flow's 10 ps hold margin. The route stage's arrivals and slacks of run record
+r12 (SS for setup, FF for hold, ps) give:
+
+=====================  =======  =========  ========  ==========  =========  ===============
+memory                 arrival  setup in   hold in   setup out   hold out   window
+=====================  =======  =========  ========  ==========  =========  ===============
+frame buffer 0         313.5    210.4      17.7      343.4       120.4      193.1 to 321.2
+frame buffer 1         323.0    159.4      15.6      393.3       144.6      178.4 to 328.6
+frame buffer 2         331.6    179.9      19.4      383.5       154.1      177.5 to 341.0
+frame buffer 3         348.2    195.7      19.6      366.8       168.0      180.2 to 357.8
+frame buffer 4         313.2    276.2      17.5      361.5       123.9      189.3 to 320.7
+frame buffer 5         322.8    150.4      22.3      393.0       145.2      177.6 to 335.1
+frame buffer 6         331.3    121.6      20.7      386.2       151.0      209.7 to 342.0
+frame buffer 7         348.0    194.4      20.7      365.5       165.5      182.5 to 358.7
+delay line 128 a       329.2    302.1      24.0      384.5       153.8      175.4 to 343.2
+delay line 128 b       327.5    275.5      19.5      383.0       156.9      170.6 to 337.0
+delay line 256 a       323.7    309.4      20.4      388.8       148.0      175.7 to 334.1
+delay line 256 b       322.7    300.7      20.2      387.3       151.4      171.3 to 332.9
+delay line 512 a       333.5    322.5      20.6      382.0       167.9      165.6 to 344.1
+delay line 512 b       324.1    301.9      21.2      386.0       149.6      174.5 to 335.3
+twiddles               334.0    259.0      23.7      379.6       165.7      168.3 to 347.7
+phase table            339.3    293.1      23.3      361.7       151.4      187.9 to 352.6
+values                 326.7    102.0      23.7      337.0       139.5      224.7 to 340.4
+kernel spectra         317.3    309.1      25.1      395.0       150.4      166.9 to 332.4
+map table              327.3    309.9      25.0      401.7       134.2      193.1 to 342.3
+=====================  =======  =========  ========  ==========  =========  ===============
+
+Every memory's target is the insertion target of its tap within that window.
+The hold slack into each memory binds on the late side, with 5.6 to 15.1 ps
+beyond the margin, and the early side lies 100 ps or more away.
 
 Scan is stitched again after the tree by ``flow/scan_restitch.tcl``: the flops
 of one leaf stay together in a chain and the leaves follow in placement
@@ -389,15 +454,15 @@ reserve. The ECO takes the spare gates for its new gates and hangs its new
 ungated registers on buffers of their own on the same branch, so no net that
 clocks a frozen register gains a load.
 
-In the routed layout (run record r10) the port registers see 321.7 ps, within
-14.7 ps of each other, the taps' mean sink arrivals lie within 19.0 ps, the
-frame buffers see 337.6 ps and the phase table 347.8 ps, and setup and hold
-meet with +11.5 ps and +14.5 ps. The hold repair adds 4,742 cells, against
-12,872 for the builder's tree counted the same way. On the ECO, the frozen
-registers in the south-east come out up to 9.7 ps later, because the new
-wires beside their clock nets add load once extracted, and the new registers
-arrive 25 to 51 ps after the frozen ones under their tap, so release 1.1's
-2 ps and 30 ps for the ECO are not met yet.
+In the routed layout (run record r12, commit 75558f8) the port registers see
+324.8 ps, within 9.7 ps of each other, the scan ports' registers 313.0 to
+344.9 ps, the taps' mean sink arrivals lie within 19.0 ps, the frame buffers
+see 313.2 to 348.2 ps and the phase table 339.3 ps, and setup and hold meet
+with +16.0 ps and +13.2 ps. The hold repair adds 4,624 cells, against 12,872
+for the builder's tree counted the same way. On the ECO, frozen registers
+come out up to 14.0 ps later and the new registers arrive 26.5 to 58.8 ps
+after the frozen ones under their tap, so release 1.1's 2 ps and 30 ps for
+the ECO are not met yet.
 
 ``ring_clk`` keeps the tree builder's own small tree in both structures.
 

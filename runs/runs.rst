@@ -29,6 +29,9 @@ r08    03caa12  ECO sign-off   1      123,014  53,024      +11.8    0     +9.3  
 r09    567ea08  route, GDS     1      116,737  53,024      -8.6     -35   +13.1   2         0
 r10    f9e2f5a  route, GDS     1      111,406  53,024      +11.5    0     +14.5   3         0
 r11    f9e2f5a  sign-off       1      111,406  53,024      +15.2    0     +10.8   n/a       0
+r12    75558f8  route, GDS     1      111,518  53,024      +16.0    0     +13.2   1         0
+r12    75558f8  sign-off (3)   1      111,518  53,024      +20.4    0     +12.7   n/a       n/a
+r12    5160640  ECO, route     1      112,798  53,024      +11.1    0     +8.1    n/a       0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -49,7 +52,13 @@ is not the default build; the route row is the flow's own report, and the
 overflow is the last global route's 2 tracks), r10 is "Designed clock
 structure, closure and the ECO on it" and r11 is "Sign-off of the designed
 clock structure" (``make signoff CLOCK_STRUCTURE=designed``, SIGNOFF FAIL on
-clocks and rtl). The r04
+clocks and rtl). r12 is "Designed clock structure: sign-off's clock checks, clock
+power and the default build": its route row is the flow's own report, the
+same as the default build's of 96d82f3; its sign-off row is the sign-off
+command's clocks, slack and power checks alone (all passed), not a whole run;
+its ECO row is the ECO stage's own timing, with hold from the fast-corner
+session, and the ECO's global routes are incremental, so no overflow of a
+whole route is reported. The r04
 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
