@@ -303,9 +303,12 @@ foreach level $balance_levels {
                     if {[[$leaf getMaster] getName] ni $largest_leaves} {
                         incr changes [resize $leaf 1]
                     } elseif {[string match ICG* [[$leaf getMaster] getName]] && [llength [loads_of $branch]] > 1
+                              && [string match BUF* [[$branch getMaster] getName]]
                               && [$leaf_pin getNet] eq [[output_term $branch] getNet]} {
                         # A small gate that is late at its largest size gets a branch buffer of
-                        # its own on the tap, as the tree gives the port registers' gates.
+                        # its own on the tap, as the tree gives the port registers' gates. Only
+                        # an ungated branch's gate moves: one below a gate copy keeps its place,
+                        # since on the tap it would lose that gate's enable.
                         set index 1
                         while {[$block findInst clk_port_branch_$index] ne "NULL"} {
                             incr index

@@ -102,6 +102,14 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the reset synchronizer of each domain; each domain also watches the other's reset pin through a two-flop synchronizer"
 
+# The designed clk structure copies the transform's and the updater's clock gates by tap, and
+# some memories take their clock from a copy. The RTL check pairs no copy with the RTL's gate, so
+# what the copies clock rests on its random runs; our own equivalence proves each copy's enable
+# equal to its gate's (tools/equiv.sh).
+[[retimed]]
+registers = ["gen_lane[0].u_lane.u_transform.u_clock_gate.u_icg", "gen_lane[0].u_lane.u_updater.u_clock_gate.u_icg"]
+reason = "the layout copies these clock gates, one copy for each branch of their sinks, and some memories take their clock from a copy"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
