@@ -288,8 +288,8 @@ block's insertion through it.
        north channels fed from band taps. The latest tap sets the target, and
        lighter taps are padded to it, never a heavy one.
      - the clock-tree and route stages' report of each tap's sink arrivals
-       (19.0 ps over the taps' means in run record r12); the target check of
-       the port registers' spread (21 ps), met with 9.7 ps in run record r12
+       (19.4 ps over the taps' means in run record r12); the target check of
+       the port registers' spread (21 ps), met with 8.0 ps in run record r12
        after 23.2 ps in r09
    * - R19
      - moderate
@@ -311,7 +311,7 @@ block's insertion through it.
      - The plan's stage budget from each stage's delay at its real load,
        with six stages below the port, LVT buffers on the trunk and the taps,
        and ICGx5 gate copies. The bound is 340 ps, and the budget gives 320.
-     - the route stage's port-register arrival line (324.8 ps in run record
+     - the route stage's port-register arrival line (326.9 ps in run record
        r12) and the target check
    * - R21
      - serious
@@ -341,7 +341,7 @@ block's insertion through it.
      - ``make handoff`` and ``make integration-tables``, which ``make
        signoff`` runs afresh for both designs; the integration notes give
        release 1.1's windows at each corner from the routed layout of
-       commit 75558f8 (section Clocks)
+       commit 9c7ffe1 (section Clocks)
 
 Review of the late change
 -------------------------

@@ -375,8 +375,9 @@ driver, since growing every leaf of a branch loads the driver and makes all
 of them later. A port leaf stays at BUFx4 or ICGx3 or larger, because a
 weaker leaf's delay follows its wires so closely that no estimate before
 routing foretold it, and one that is still early gets up to three pad
-buffers. A small gate that is late at its largest size gets a branch buffer
-of its own.
+buffers. A small gate on an ungated branch that is late at its largest size
+gets a branch buffer of its own; one below a gate copy keeps its place, since
+on the tap it would lose that gate's enable.
 
 The port registers are those that sign-off holds within 5% of the period of
 their mean arrival: the registers at the ``map_`` and ``cp_`` ports, which the
@@ -406,7 +407,7 @@ hold, and its read data less setup time and more hold, so the window is the
 arrival less the smaller of the setup slack into the memory and the hold
 slack out of it, to the arrival plus the hold slack into the memory less the
 flow's 10 ps hold margin. The route stage's arrivals and slacks of run record
-r12 (SS for setup, FF for hold, ps) give:
+r12 at commit 75558f8 (SS for setup, FF for hold, ps) give:
 
 =====================  =======  =========  ========  ==========  =========  ===============
 memory                 arrival  setup in   hold in   setup out   hold out   window
@@ -454,15 +455,16 @@ reserve. The ECO takes the spare gates for its new gates and hangs its new
 ungated registers on buffers of their own on the same branch, so no net that
 clocks a frozen register gains a load.
 
-In the routed layout (run record r12, commit 75558f8) the port registers see
-324.8 ps, within 9.7 ps of each other, the scan ports' registers 313.0 to
-344.9 ps, the taps' mean sink arrivals lie within 19.0 ps, the frame buffers
-see 313.2 to 348.2 ps and the phase table 339.3 ps, and setup and hold meet
-with +16.0 ps and +13.2 ps. The hold repair adds 4,624 cells, against 12,872
-for the builder's tree counted the same way. On the ECO, frozen registers
-come out up to 14.0 ps later and the new registers arrive 26.5 to 58.8 ps
-after the frozen ones under their tap, so release 1.1's 2 ps and 30 ps for
-the ECO are not met yet.
+In the routed layout (run record r12, commit 9c7ffe1) the port registers see
+326.9 ps, within 8.0 ps of each other, the scan ports' registers 320.8 to
+346.4 ps, the taps' mean sink arrivals lie within 19.4 ps, the frame buffers
+see 314.9 to 348.2 ps and the phase table 340.5 ps, and setup and hold meet
+with +10.6 ps and +7.2 ps. Every memory's arrival lies within 2 ps of the
+table above, inside its window. The hold repair adds 4,588 cells, against
+12,872 for the builder's tree counted the same way. On the ECO, frozen
+registers come out up to 14.9 ps later and the new registers arrive 28.4 to
+57.1 ps after the frozen ones under their tap, so release 1.1's 2 ps and
+30 ps for the ECO are not met yet.
 
 ``ring_clk`` keeps the tree builder's own small tree in both structures.
 

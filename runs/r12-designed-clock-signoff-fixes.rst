@@ -5,7 +5,9 @@ Run record r11 left the designed ``clk`` structure in SIGNOFF FAIL on two
 clock items and on the RTL check. This record covers the runs that mended
 the clock items (commit 75558f8), the ECO on the result (commit 5160640),
 the attempts at release 1.1's clock-power bound, the equivalence runs, and
-the switch of the default build to the designed structure (commit 96d82f3).
+the switch of the default build to the designed structure (commit 96d82f3),
+and a fault that our own equivalence check found in the layout of 75558f8,
+mended at commit 9c7ffe1, whose layout the figures of the README give.
 The build folder of the earlier sessions was gone, so every stage was built
 again from the committed files; the flow of f9e2f5a gave the same routed
 layout as in r10 (route folder ``route-870525eb0e6d2abe``).
@@ -55,6 +57,7 @@ port leaves kept at BUFx4 or ICGx3                     +10.5    +14.4    322.4 t
 a late small gate at its largest size gets a branch    +13.3    +14.5    322.0 to 353.8  318.2 to 359.5
 port leaves sized on the extracted routes, not on the  +16.0    +13.2    319.6 to 329.3  313.0 to 344.9
 global routes (75558f8)
+a gate below a gate copy is never moved (9c7ffe1)      +10.6    +7.2     322.5 to 330.5  320.8 to 346.4
 =====================================================  =======  =======  ==============  ==============
 
 The balancing's own listings showed two faults. Growing every leaf of one
@@ -70,7 +73,8 @@ routes the changed nets again (54, 35 and 38 nets). The runs differed from
 one another by more than their changes explain, which is why the last one
 measures after routing.
 
-On the layout of 75558f8, ``signoff run ... --only clocks,power,slack``::
+On the layout of 75558f8 (with the fault described below),
+``signoff run ... --only clocks,power,slack``::
 
   PASS  slack        42 of 42 items passed, 692 s
   PASS  power        4 of 4 items passed, 1053 s
@@ -193,8 +197,72 @@ copies' enable logic (an OR2 in place of the gate's buffered net), so the
 copies' enables could not be matched by tracing buffers. Since commit fc615af
 the check proves each copy's enable equal to its gate's, register by
 register, and folds the copies into their gates; the 205 copies of 8 gates
-pass that proof. The folded netlist's proof against the RTL still ends
-without an answer at 900 s, where release 1.0's tree took 45 to 90 s, so the
-copies are not the whole cause, and ``make equiv`` fails on the designed
-structure (a listed miss). The sign-off command's own equivalence and RTL
-checks pass on the designed structure (r11 and above).
+pass that proof. On the layout of 75558f8 the folded netlist's proof against
+the RTL still ended without an answer at 900 s, where release 1.0's tree
+took 45 to 90 s, so the copies were not the whole cause: the next section
+gives the fault behind it.
+
+Fault found by the equivalence check
+------------------------------------
+
+With the gate copies folded, our own proofs of the layout of 75558f8 still
+ran out of their budget, where release 1.0's tree took 45 to 90 s. Netlists
+written at points of the clock-tree stage located the cause: the tree alone,
+the tree with scan stitched again, and the tree with its first balancing and
+the new chains all proved in 33 to 43 s, and the stage's netlist after the
+second balancing, of the port registers, did not. That balancing had given
+``clockgate$_441``, a small gate below the map unit's gate and late at its
+largest size, a branch buffer of its own on the tap, and so took it off its
+parent gate: its registers no longer saw the map unit's enable. The bench on
+the netlist and the sign-off command's own equivalence had passed on that
+layout, and its RTL check had failed with differences that it put down to
+undecided registers. Since 9c7ffe1 only a gate on an ungated branch moves.
+On the layout of 9c7ffe1::
+
+  equiv: gate copies' enables, exit 0
+  equiv: mode replace, exit 0 after 40 s
+  equiv: mode reset, exit 0 after 48 s
+  equiv-probe: the changed gate was found, with a counterexample in difference.vcd
+  ECO: mode replace, exit 0 after 30 s; mode reset, exit 0 after 32 s
+  check_eco_moves: 118543 standard cells in the frozen layout, fill aside: 0 moved, 0 resized, 169 removed, 0.14% against 3%
+
+A whole sign-off run of the layout of 75558f8 (``signoff run``, not
+recorded, 4,840 s) passed 27 checks and failed two: rtl (nine memory clock
+inputs behind gate copies that it pairs with no RTL gate, and the registers
+of the fault above) and record (cell area, wire length and the count of
+exceptions against release 1.0's record, which the recorded run of release
+1.1 replaces). The configurations now list the transform's and the updater's
+clock gates as retimed, with their reason. On the layout of 9c7ffe1::
+
+  PASS  slack        42 of 42 items passed, 656 s
+  PASS  rtl          7 of 7 items passed, 895 s
+  PASS  clocks       16 of 16 items passed, 1207 s
+  figures: period_ns=0.709 setup_slack_ns=0.0151 hold_slack_ns=0.0138
+  PASS  power        4 of 4 items passed, 742 s
+  figures: power_mw=142.62 (clock network 10.28 mW)
+
+Routed layout and ECO of 9c7ffe1
+--------------------------------
+
+::
+
+  cts: hold repair added 2686 cells
+  global_route: hold repair added 1902 cells
+  route: port registers clock arrival mean 326.9 ps, 322.5 to 330.5 ps over 181 pins
+  route: scan port registers clock arrival mean 327.9 ps, 320.8 to 346.4 ps over 23 pins
+  route: phase table clock arrival mean 340.5 ps, 340.5 to 340.5 ps over 1 pins
+  route: frame buffer clock arrival mean 329.6 ps, 314.9 to 348.2 ps over 8 pins
+  route: ring node clock arrival mean 140.9 ps, 138.2 to 147.5 ps over 219 pins
+  route: taps' mean sink arrivals 311.4 to 330.9 ps, spread 19.4 ps
+  route: extracted, setup WNS 10.6 ps, TNS 0.0 ps, hold 13.8 ps, hold TNS 0.0 ps
+  fast: hold 7.2 ps, hold TNS 0.0 ps
+  eco: detailed route 1 ended with 0 markers
+  eco_timing: slow corner, setup 4.8 ps, hold 37.9 ps
+  eco_timing: fast corner, setup 192.5 ps, hold 10.7 ps
+  eco_timing: frozen registers' clock arrival moved by 14.9 ps at most (gen_lane[0].u_lane.u_updater.weight[0]$_DFFE_PP_/CLK), 1056 of 25936 by more than 2 ps
+  eco_timing: 192 new clk registers under fourth_south arrive 28.4 to 57.1 ps from its frozen registers' mean of 326.1 ps
+  eco_timing: 96 new ring_clk registers under ring_clk arrive -6.2 to 9.4 ps from its frozen registers' mean of 140.1 ps
+  fast: hold 13.0 ps, hold TNS 0.0 ps
+
+The layout's pictures, ``runs/routed_designed.png`` and
+``runs/clock_tree.png``, are of this commit.

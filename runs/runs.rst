@@ -32,6 +32,9 @@ r11    f9e2f5a  sign-off       1      111,406  53,024      +15.2    0     +10.8 
 r12    75558f8  route, GDS     1      111,518  53,024      +16.0    0     +13.2   1         0
 r12    75558f8  sign-off (3)   1      111,518  53,024      +20.4    0     +12.7   n/a       n/a
 r12    5160640  ECO, route     1      112,798  53,024      +11.1    0     +8.1    n/a       0
+r12    9c7ffe1  route, GDS     1      111,187  53,024      +10.6    0     +7.2    2         0
+r12    9c7ffe1  sign-off (4)   1      111,187  53,024      +15.1    0     +13.8   n/a       n/a
+r12    9c7ffe1  ECO, route     1      112,455  53,024      +4.8     0     +13.0   n/a       0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -53,10 +56,12 @@ overflow is the last global route's 2 tracks), r10 is "Designed clock
 structure, closure and the ECO on it" and r11 is "Sign-off of the designed
 clock structure" (``make signoff CLOCK_STRUCTURE=designed``, SIGNOFF FAIL on
 clocks and rtl). r12 is "Designed clock structure: sign-off's clock checks, clock
-power and the default build": its route row is the flow's own report, the
-same as the default build's of 96d82f3; its sign-off row is the sign-off
-command's clocks, slack and power checks alone (all passed), not a whole run;
-its ECO row is the ECO stage's own timing, with hold from the fast-corner
+power and the default build": its route rows are the flow's own reports
+(75558f8's the same as the default build's of 96d82f3); its sign-off rows are the sign-off
+command's clocks, slack and power checks alone at 75558f8 and with the rtl
+check at 9c7ffe1 (all passed), not whole runs; the 75558f8 layout holds the
+fault that 9c7ffe1 mends;
+its ECO rows are the ECO stage's own timing, with hold from the fast-corner
 session, and the ECO's global routes are incremental, so no overflow of a
 whole route is reported. The r04
 figures are the sign-off command's worst setup (a scan lockup
