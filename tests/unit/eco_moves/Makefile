@@ -1,6 +1,7 @@
 # ECO move check against the hand-made layouts
+PYTHON ?= python3
 
 .PHONY: all
 
 all:
-	python3 -m pytest -q -p no:cacheprovider .
+	$(PYTHON) -m pytest -q -p no:cacheprovider .

@@ -1,6 +1,7 @@
 # Clock gate copies folded for the equivalence check, on hand-made netlists
+PYTHON ?= python3
 
 .PHONY: all
 
 all:
-	python3 -m pytest -q -p no:cacheprovider .
+	$(PYTHON) -m pytest -q -p no:cacheprovider .

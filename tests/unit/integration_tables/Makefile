@@ -1,6 +1,7 @@
 # Integration tables against the hand-made DEF
+PYTHON ?= python3
 
 .PHONY: all
 
 all:
-	python3 -m pytest -q -p no:cacheprovider .
+	$(PYTHON) -m pytest -q -p no:cacheprovider .

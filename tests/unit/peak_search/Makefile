@@ -1,4 +1,5 @@
 # Peak search against the reference model
+PYTHON ?= python3
 include ../../../tools/tools.mk
 
 ROOT  := ../../..
@@ -14,7 +15,7 @@ all: run verilate
 
 cases:
 	mkdir -p $(BUILD)
-	python3 peak_cases.py $(BUILD)/cases --seed $(SEED) > $(BUILD)/cases.log
+	$(PYTHON) peak_cases.py $(BUILD)/cases --seed $(SEED) > $(BUILD)/cases.log
 
 # four-state run
 run: cases

@@ -1,6 +1,7 @@
 # Target check against the hand-made routed folders
+PYTHON ?= python3
 
 .PHONY: all
 
 all:
-	python3 -m pytest -q -p no:cacheprovider .
+	$(PYTHON) -m pytest -q -p no:cacheprovider .

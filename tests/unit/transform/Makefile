@@ -1,4 +1,5 @@
 # Inverse transform against the reference model
+PYTHON ?= python3
 include ../../../tools/tools.mk
 
 ROOT  := ../../..
@@ -16,7 +17,7 @@ all: run verilate
 
 cases:
 	mkdir -p $(BUILD)
-	python3 transform_cases.py $(BUILD)/cases --seed $(SEED) > $(BUILD)/cases.log
+	$(PYTHON) transform_cases.py $(BUILD)/cases --seed $(SEED) > $(BUILD)/cases.log
 
 # four-state run
 run: cases

@@ -1,4 +1,5 @@
 # Updater and excess unit against the reference model
+PYTHON ?= python3
 include ../../../tools/tools.mk
 
 ROOT  := ../../..
@@ -15,7 +16,7 @@ all: run verilate
 
 cases:
 	mkdir -p $(BUILD)
-	python3 updater_cases.py $(BUILD)/cases --seed $(SEED) > $(BUILD)/cases.log
+	$(PYTHON) updater_cases.py $(BUILD)/cases --seed $(SEED) > $(BUILD)/cases.log
 
 # four-state runs, one for each lane's slot
 run: cases
