@@ -165,8 +165,8 @@ foreach entry [concat $gates_first $others] {
         }
         set feed_name [$clock_point getName]
         dict lappend sinks_by_feed $feed_name [list $term {*}[centre $inst]]
-        dict set master_by_feed $feed_name [$db findMaster BUFx4_ASAP7_75t_R]
-        dict lappend drivers_by_feed $feed_name {}
+        dict set master_by_feed $feed_name [$db findMaster BUFx6f_ASAP7_75t_R]
+        dict lappend drivers_by_feed $feed_name [[net_driver $clock_point] getInst]
         continue
     }
     set key [$root getName]
@@ -191,7 +191,11 @@ puts "eco: $clocked clock pins joined to their trees"
 
 # buffers beside the leaves
 # Each buffer stands beside the leaf driver nearest its registers, where the input net already
-# runs.
+# runs. Below the clock point that driver is the clock point itself: there the buffers are
+# BUFx6f, whose input slew from the heavily loaded clock point costs less, and the clock point's
+# net stays short: 6.7 fF of wire, against 4.2 fF in the frozen layout and 14.0 fF when BUFx4
+# buffers stood at their registers' centre, which put the 48 new ungated registers 43 to 57 ps
+# after the frozen ones of their tap.
 set group_size 8
 set leaf_buffers 0
 dict for {feed_name sinks} $sinks_by_feed {
@@ -249,6 +253,49 @@ dict for {feed_name sinks} $sinks_by_feed {
 }
 if {[dict size $leaf_new_names] > 0} {
     legalize_new $leaf_new_names
+}
+
+# Spare gates that the late change left free come off the clock point and take the tie that holds
+# their other inputs. Each clock pin is 2.1 fF, and the 32 spares were 66 of the 82 fF that the
+# clock point drove, which made its new gates' registers 28 to 42 ps late.
+if {$clock_point ne "NULL"} {
+    set low [$block findNet clk_eco_point_low]
+    if {$low eq "NULL"} {
+        error "eco: the clock point's tie net clk_eco_point_low is gone"
+    }
+    set freed 0
+    set spare_terms {}
+    foreach term [$clock_point getITerms] {
+        if {![$term isOutputSignal] && [string match spare_clock_gate_* [[$term getInst] getName]]} {
+            lappend spare_terms $term
+        }
+    }
+    foreach term $spare_terms {
+        set spare [$term getInst]
+        $spare setDoNotTouch 0
+        $term disconnect
+        $term connect $low
+        $spare setDoNotTouch 1
+        incr freed
+    }
+    if {$freed > 0} {
+        lappend touched_nets [$clock_point getName] [$low getName]
+    }
+    puts "eco: $freed free spare gates taken off the clock point"
+
+    # The clock point's buffer takes its low-threshold twin, of the same footprint and input pin,
+    # as the trunk's buffers are. Still carrying 24 gates' clock pins (49 fF), the regular one
+    # took 104 ps from a tap slew of 105 ps, and the new gates' registers came up to 32 ps after
+    # the frozen registers of their tap.
+    set point_buffer [[net_driver $clock_point] getInst]
+    set fast_twin [$db findMaster [string map {_R _L} [[$point_buffer getMaster] getName]]]
+    if {$fast_twin ne "NULL" && $fast_twin ne [$point_buffer getMaster]} {
+        set kept [$point_buffer isDoNotTouch]
+        $point_buffer setDoNotTouch 0
+        $point_buffer swapMaster $fast_twin
+        $point_buffer setDoNotTouch $kept
+        puts "eco: clock point buffer [$point_buffer getName] now [$fast_twin getName]"
+    }
 }
 puts "eco: $leaf_buffers clock buffers on [dict size $sinks_by_feed] nets above the leaves"
 
