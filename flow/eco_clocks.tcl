@@ -282,20 +282,6 @@ if {$clock_point ne "NULL"} {
         lappend touched_nets [$clock_point getName] [$low getName]
     }
     puts "eco: $freed free spare gates taken off the clock point"
-
-    # The clock point's buffer takes its low-threshold twin, of the same footprint and input pin,
-    # as the trunk's buffers are. Still carrying 24 gates' clock pins (49 fF), the regular one
-    # took 104 ps from a tap slew of 105 ps, and the new gates' registers came up to 32 ps after
-    # the frozen registers of their tap.
-    set point_buffer [[net_driver $clock_point] getInst]
-    set fast_twin [$db findMaster [string map {_R _L} [[$point_buffer getMaster] getName]]]
-    if {$fast_twin ne "NULL" && $fast_twin ne [$point_buffer getMaster]} {
-        set kept [$point_buffer isDoNotTouch]
-        $point_buffer setDoNotTouch 0
-        $point_buffer swapMaster $fast_twin
-        $point_buffer setDoNotTouch $kept
-        puts "eco: clock point buffer [$point_buffer getName] now [$fast_twin getName]"
-    }
 }
 puts "eco: $leaf_buffers clock buffers on [dict size $sinks_by_feed] nets above the leaves"
 
