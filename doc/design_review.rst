@@ -325,8 +325,9 @@ block's insertion through it.
        takes. No frozen register's arrival may move by more than 2 ps.
      - the ECO stage's report of every frozen register's arrival change
        against the frozen route's, and the ECO's sign-off; the clock point is
-       built (plan, section Clocks), and the 2 ps bound is not met yet
-       (run record r12)
+       built (plan, section Clocks); its new registers arrive up to
+       31.8 ps after the frozen ones under their tap against 30 ps, and the
+       2 ps bound is not met after three attempts (run record r13)
    * - R22
      - moderate
      - The chip balanced its tree to the handed-off insertion (398.1 ps SS,

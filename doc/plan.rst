@@ -304,16 +304,16 @@ Release 1.1 replaces it with a structure of our own
 sites in ``flow/clock_plan.tcl`` and balanced by ``flow/clock_balance.tcl``.
 Every sink passes the same six stages below the pin:
 
-=========  ==========================  ================================  =============
-stage      cell                        reach                             SS delay (ps)
-=========  ==========================  ================================  =============
-root       BUFx24 LVT beside the pin   137 um to the centre              35
-centre     BUFx24 LVT at (125, 88)     two arms of 75 um                 50
-hub        BUFx24 LVT, west and east   6 taps each, 42 to 104 um         45
-tap        BUFx24 LVT                  10 to 30 branches in its region   45 to 70
-branch     gate copy ICGx5, or BUFx12f up to 10 leaves                   45 to 80
-leaf       BUFx2 to BUFx10, small gate up to 20 flops                    30 to 57
-=========  ==========================  ================================  =============
+=========  ============================  ================================  =============
+stage      cell                          reach                             SS delay (ps)
+=========  ============================  ================================  =============
+root       BUFx24 LVT beside the pin     137 um to the centre              35
+centre     BUFx24 LVT at (125, 88)       two arms of 75 um                 50
+hub        BUFx24 LVT, west and east     6 taps each, 42 to 104 um         45
+tap        BUFx24 LVT                    10 to 30 branches in its region   45 to 70
+branch     gate copy ICGx5, or BUFx12f   up to 10 leaves                   45 to 80
+leaf       BUFx2 to BUFx10, small gate   up to 20 flops                    30 to 57
+=========  ============================  ================================  =============
 
 The delays are the clock-tree stage's estimates at the slow corner, at the
 real loads. They add up to about 300 ps at the sinks after the port's own
@@ -452,8 +452,10 @@ late change adds 24 clock gates and 192 ``clk`` registers beside the
 sequencer, and no register of it lands near the reserve beside the
 kernel-spectra memory, so the clock point stands by the sequencer, not by the
 reserve. The ECO takes the spare gates for its new gates and hangs its new
-ungated registers on buffers of their own on the same branch, so no net that
-clocks a frozen register gains a load.
+ungated registers on BUFx6f buffers of their own beside the clock point, so
+no net that clocks a frozen register gains a load. It then ties the spares
+that it left free to the tie net, whose clock pins (2.1 fF each) were most
+of the clock point's load (run record r13).
 
 In the routed layout (run record r12, commit 9c7ffe1) the port registers see
 326.9 ps, within 8.0 ps of each other, the scan ports' registers 320.8 to
@@ -461,10 +463,14 @@ In the routed layout (run record r12, commit 9c7ffe1) the port registers see
 see 314.9 to 348.2 ps and the phase table 340.5 ps, and setup and hold meet
 with +10.6 ps and +7.2 ps. Every memory's arrival lies within 2 ps of the
 table above, inside its window. The hold repair adds 4,588 cells, against
-12,872 for the builder's tree counted the same way. On the ECO, frozen
-registers come out up to 14.9 ps later and the new registers arrive 28.4 to
-57.1 ps after the frozen ones under their tap, so release 1.1's 2 ps and
-30 ps for the ECO are not met yet.
+12,872 for the builder's tree counted the same way. On the ECO (run record
+r13) the new ``clk`` registers arrive 12.9 to 31.8 ps after the frozen
+registers under their tap, against release 1.1's 30 ps, and frozen
+registers come out up to 14.7 ps later, against its 2 ps: the late change's
+wires beside the frozen clock nets in the south-east add their coupling
+capacitance. An LVT buffer at the clock point brought the new registers to
+-9.1 to 10.4 ps, but as an ECO it resizes a frozen cell, which the ECO's
+sign-off goals forbid; it belongs in the frozen tree.
 
 ``ring_clk`` keeps the tree builder's own small tree in both structures.
 

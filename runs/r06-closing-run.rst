@@ -104,13 +104,13 @@ macro channels, and the frame buffer's read data into the tone merge
 crosses the north channels. Their routed slack at the slow corner, with 5%
 OCV and the memories' 10% derate, from the route stage's timing:
 
-=================================  ========  ============  =============
-path                               slack     launch clock  capture clock
-=================================  ========  ============  =============
-phase-table address to the memory  +341.3 ps 434.0 ps      445.8 ps
-phase-table read data to multiply  +297.5 ps 522.4 ps      365.8 ps
-frame-buffer read data to merge    +290.0 ps 521.0 ps      372.9 ps
-=================================  ========  ============  =============
+=================================  =========  ============  =============
+path                               slack      launch clock  capture clock
+=================================  =========  ============  =============
+phase-table address to the memory  +341.3 ps  434.0 ps      445.8 ps
+phase-table read data to multiply  +297.5 ps  522.4 ps      365.8 ps
+frame-buffer read data to merge    +290.0 ps  521.0 ps      372.9 ps
+=================================  =========  ============  =============
 
 A memory's launch clock includes its clock-to-output time, which is why the
 read paths start near 520 ps. All three keep more than 40% of the period.

@@ -1,5 +1,5 @@
 Designed clock structure: sign-off's clock checks, clock power and the default build
-===================================================================================
+====================================================================================
 
 Run record r11 left the designed ``clk`` structure in SIGNOFF FAIL on two
 clock items and on the RTL check. This record covers the runs that mended

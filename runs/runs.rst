@@ -35,6 +35,10 @@ r12    5160640  ECO, route     1      112,798  53,024      +11.1    0     +8.1  
 r12    9c7ffe1  route, GDS     1      111,187  53,024      +10.6    0     +7.2    2         0
 r12    9c7ffe1  sign-off (4)   1      111,187  53,024      +15.1    0     +13.8   n/a       n/a
 r12    9c7ffe1  ECO, route     1      112,455  53,024      +4.8     0     +13.0   n/a       0
+r13    9fa7d61  sign-off       1      111,187  53,024      +15.1    0     +13.8   n/a       0
+r13    9fa7d61  ECO, route     1      112,418  53,024      +8.6     0     +7.0    n/a       0
+r13    9fa7d61  ECO sign-off   1      112,418  53,024      +12.9    0     +13.0   n/a       0
+r13    99b219c  ECO, route     1      112,438  53,024      +5.7     0     +12.8   n/a       0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -63,7 +67,13 @@ check at 9c7ffe1 (all passed), not whole runs; the 75558f8 layout holds the
 fault that 9c7ffe1 mends;
 its ECO rows are the ECO stage's own timing, with hold from the fast-corner
 session, and the ECO's global routes are incremental, so no overflow of a
-whole route is reported. The r04
+whole route is reported. r13 is "ECO clock point, and the recorded sign-off run of
+release 1.1": its sign-off rows come from the recorded ``make signoff`` in a
+fresh clone of 9fa7d61, where the frozen design ended in SIGNOFF PASS and the
+ECO in SIGNOFF FAIL on its goal of no resized frozen cell (everything else
+passed); its ECO route rows are the ECO stage's own timing with hold from
+the fast-corner session, the last (attempt F of the record) for the ECO
+without the resized clock point buffer. The r04
 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
