@@ -182,3 +182,11 @@ with setup +12.9 ps and hold +13.0 ps over all corners and 142.79 mW. The
 whole run took 2 h 44 min and ended with exit status 2. Since the ECO failed,
 the figures that it wrote to ``runs/signoff.csv`` are not committed; the
 record stays release 1.0's until a recorded run passes for both designs.
+
+On the ECO of commit 99b219c (attempt F), ``signoff run ... --only
+frozen,goals`` from the patched copy passed the frozen check (5 of 5, with
+the 169 removed cells listed as exceptions) and the goals ``cells_moved`` 0
+and ``cells_resized`` 0. That partial run still ends in SIGNOFF FAIL: its six
+other goals (the bench's cycle counts and the die's size) have no figure when
+the bench and size checks do not run. It is no sign-off; the recorded run of
+both designs is still to be made.
