@@ -19,7 +19,9 @@ unit checks now run ``$(PYTHON)`` as the model's tests already did, and
 ``.ci/run`` sets ``PYTHON=/usr/bin/python3``, the interpreter that its
 packages go to (commit ae3a9e4). A user's ``make signoff`` needs the same: a
 Python 3 with pytest and NumPy, named by ``PYTHON`` where ``python3`` is
-another one.
+another one. ``make test`` in a fresh clone of commit 365412f with an empty
+``build/`` and ``PYTHON=/usr/bin/python3``, as CI runs it, passed here in
+1,511 s; that is our own run, not CI's.
 
 Why the frozen registers move
 -----------------------------
