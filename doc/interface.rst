@@ -413,11 +413,11 @@ ring domain and take a write at once. ``TABLE_DROPS`` is also counted in the
 ring domain and is cleared by ``ring_rst_n``.
 
 The lane counters are counted in the core domain, are cleared by ``rst_n`` and
-reach the ring with the status, some ``ring_clk`` cycles late. ``DONE_L``
-counts a symbol when its last sample leaves ``cp_``. ``OVERRUNS_L`` counts a
-symbol at most once, for a reserved-tone value that the merge could not fetch
-in time (the specification, section Merge, gives the maps that cannot
-overrun).
+reach the ring with the status. They and the lane idle bits in STATUS are at
+most 16 ``ring_clk`` cycles late. ``DONE_L`` counts a symbol when its last
+sample leaves ``cp_``. ``OVERRUNS_L`` counts a symbol at most once, for a
+reserved-tone value that the merge could not fetch in time (the
+specification, section Merge, gives the maps that cannot overrun).
 
 With ``LANES = 1`` the counters of lane 1 (0x030 to 0x032) and its idle bit
 in STATUS read 0, and the writable bit looks only at lane 0. CONTROL bit 1 is
@@ -436,6 +436,10 @@ The STATUS fields are:
   It stays set until 1 is written to bit 8. A refusal in the same cycle as
   that write leaves it set.
 
+From 4 ``ring_clk`` cycles after ``rst_n`` is asserted until a status sent
+after its release arrives, lane idle, configuration current and writable read
+0, and the lane counters read 0.
+
 Configuration handshake
 -----------------------
 
@@ -453,7 +457,9 @@ latest configuration, and the ring has seen it do so. A status whose
 generation is older never counts, so an idle report that the core sent
 before it took the new configuration cannot make the block writable. After
 either reset, configuration current and writable read 0 until a status sent
-after that reset has arrived.
+after that reset has arrived. Configuration current reads 1 within 32
+``ring_clk`` cycles of the last configuration write or of the later reset
+release.
 
 Each symbol uses the configuration that the core held in the cycle its
 ``map_start`` tone was taken, and keeps it until its final pass ends. The
@@ -470,8 +476,9 @@ tables-valid is 0. The host loads them as follows:
 
 1. Write CONTROL with tables-valid 0, leaving the lane enables as they are.
    Each lane finishes the symbols it holds and then refuses new ones.
-2. Read STATUS until writable is 1. It stays 1 until CONTROL is written
-   again, because no lane can start a symbol while tables-valid is 0.
+2. Read STATUS until writable is 1. It stays 1 until a configuration
+   register is written, because no lane can start a symbol while
+   tables-valid is 0.
 3. Write the table words, table packets at least 10 ``ring_clk`` cycles
    apart. Twiddle and phase words go to every lane.
 4. Read TABLE_DROPS and STATUS. If the count moved or reload is set, clear
@@ -516,8 +523,10 @@ reset. A reset of one domain alone leaves the other running.
      - forwards and acts as normal, registers kept, table writes refused and
        counted, reload set, a pending table transfer abandoned with the same
        effect
-     - ``ring_out_valid`` low, beats not forwarded, registers to defaults,
-       TABLE_DROPS cleared
+     - ``ring_out_valid`` low from the first ``ring_clk`` edge that samples
+       the assertion, beats not forwarded, registers to defaults,
+       TABLE_DROPS cleared, and a table word still in transfer is written
+       or lost, so a load that the reset cuts is repeated
    * - afterwards
      - the ring side resends the whole configuration
      - the ring side resends the defaults
@@ -592,7 +601,9 @@ Requests that meet
        write is dropped and counted, because writable needs a status with the
        new generation showing every lane idle
    * - two table packets closer than 10 ``ring_clk`` cycles
-     - the second is dropped and counted
+     - the second is dropped and counted if it starts 5 ``ring_clk`` cycles
+       or less after the last table packet that was taken, and taken from 6
+       cycles on
    * - a register write and a read of the same address in one packet stream
      - done in packet order, a read after a write returns the written
        (clamped) value

@@ -126,9 +126,9 @@ Reserved-tone list
 ------------------
 
 The reserved-tone map holds, in word ``k`` (0 to 127), the ``k``-th reserved
-tone of each of the four profiles: profile ``p`` in bits ``[16p+11:16p]``. The
-tones of one profile are strictly ascending in ``k``; entries at and above the
-profile's count are not read.
+tone of each of the four profiles: profile ``p`` in bits ``[16p+11:16p]``, and
+bits ``[16p+15:16p+12]`` are ignored. The tones of one profile are strictly
+ascending in ``k``; entries at and above the profile's count are not read.
 
 A symbol's processing starts when it is complete and the previous symbol's
 final pass has read its last frame-buffer word, because the list and the
@@ -171,7 +171,8 @@ supported for 4 consecutive values of ``n`` and not for 5. For a map that is
 not supported, a value that is late merges as zero for that need only, and
 the lane's map-overrun counter counts one for the symbol (at most one a
 symbol). The output is then computed with those zeros, as the reference model
-does.
+does. A need that is late in one half zeroes the tone only in that half's first
+stage pair (``v0`` and ``v1`` for half 0, ``v2`` and ``v3`` for half 1).
 
 The host writes each profile's tones in strictly ascending order. For any
 other map the output is not specified.
@@ -209,8 +210,8 @@ stage pair ``p = 1..6``, with block size ``M = 4096 / 4**(p-1)`` and
    For ``p`` 2 to 5, ``W1 = W(n*g)``, ``W2 = W(2*n*g)`` and ``W3 = W(3*n*g)``,
    taken from constant tables in logic (the standard ``T`` above). For ``p = 1``
    only ``W1 = W(n)`` is read from the twiddle macro, and the others are
-   computed from it: ``W2 = cmul(W1, W1)`` and ``W3 = cmul(W2, W1)``, rounded and
-   not saturated.
+   computed from it: ``W2 = cmul(W1, W1)`` and ``W3 = cmul(W2, W1)``, rounded,
+   not saturated and each kept to its low 16 bits.
 
 4. ``x[b+n] = v0``, ``x[b+n+Q] = v1``, ``x[b+n+2Q] = v2``, ``x[b+n+3Q] = v3``.
 
