@@ -54,7 +54,7 @@ report_arrivals "ring node" [get_pins -quiet -of_objects [get_cells -quiet u_rin
 
 # taps of the designed clk structure
 # The arrival under a tap is read at the first sink of each of its leaves.
-if {[llength [get_cells -quiet clk_root]] > 0} {
+if {$::env(CLOCK_STRUCTURE) eq "designed"} {
     if {![info exists clock_taps]} {
         source flow/clock_plan.tcl
     }

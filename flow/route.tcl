@@ -64,7 +64,7 @@ repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin 10 \
 # sizes the port leaves one round on those parasitics, legalizes the changed cells and gives
 # their nets new global routes, which the next pass's detailed route wires.
 proc parasitics_extracted {} {}
-if {[llength [get_cells -quiet clk_root]] > 0} {
+if {$::env(CLOCK_STRUCTURE) eq "designed"} {
     source flow/clock_plan.tcl
     set balance_parasitics parasitics_extracted
     set balance_levels {port}
