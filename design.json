@@ -62,6 +62,7 @@
       "+TEST=core_reset",
       "+TEST=ring_reset",
       "+TEST=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
+      "+TEST=reset_in_cycle",
       "+TEST=snapshot",
       "+TEST=malformed"
     ]

@@ -229,10 +229,12 @@ became of them:
        ``rst_n`` falls within a cycle, the port is still high at the next edge,
        the mapper counts a tone as sent, and the lane resets at that edge and
        loses it.
-     - ``map_ready`` is gated by the core reset synchronizer's output, which
-       asserts at once, so the port falls with the reset. The path is inside
-       the reset pins' bounded delay.
-     - ``core_reset`` and ``reset_sweep`` (resets in mid-traffic)
+     - The lost tone belongs to a symbol that the reset drops without a count,
+       as it drops every symbol in flight. ``map_ready`` is gated by the
+       registered core reset, so it is low from the first ``clk`` edge after
+       the assertion and changes on clock edges only.
+     - ``core_reset``, ``reset_sweep`` (resets in mid-traffic) and
+       ``reset_in_cycle`` (``rst_n`` asserted at points inside a cycle)
    * - N3
      - minor
      - The spacing rule for table packets counted from their first beats,

@@ -161,9 +161,8 @@ sampled or launched on the rising edge of its clock. The port budgets are
 280 ps on ``map_`` inputs and ``map_ready``, 320 ps on ``cp_`` outputs and
 3.2 ns each way on ``ring_``. ``cp_valid`` and ``ring_out_valid`` come
 straight from flops. ``map_ready`` comes from a flop and is also held low by
-the core reset from the moment ``rst_n`` is asserted, so that no tone is taken
-in the cycle in which the reset begins. No output depends on a data input in
-the same cycle.
+the registered core reset, so it changes only on ``clk`` edges. No output
+depends on a data input or a reset pin between clock edges.
 
 Tone input
 ----------
@@ -174,7 +173,7 @@ the lane does not rely on a refused tone being held. ``map_ready`` does not
 depend on the tone offered. It is low in
 three cases only: while the lane cannot start a new symbol and the next tone
 would start one, while the last tone of a symbol is held (see below), and
-while ``rst_n`` is asserted.
+in a core reset (see Resets).
 
 A symbol is 4,096 tones with ``map_start`` high on the first and indices 0,
 1, ... 4095. ``map_profile`` is sampled with ``map_start`` and ignored on the
@@ -509,8 +508,8 @@ reset. A reset of one domain alone leaves the other running.
      - ``rst_n`` alone
      - ``ring_rst_n`` alone
    * - ``map_``
-     - ``map_ready`` low during the reset and after it until the
-       configuration is current again
+     - ``map_ready`` low from the first ``clk`` edge after the assertion
+       until the configuration is current again
      - a symbol in reception is received, new symbols are refused until the
        configuration is current again
    * - lanes
@@ -551,9 +550,11 @@ the configuration handshake to idle before the core comes out of reset:
 
 The core side needs far less (two ``clk`` edges in its reset synchronizer,
 one into the registered copy that the core logic uses, one for the clock gates
-to open and one synchronous reset edge, about 3.5 ns). ``map_ready`` falls as
-soon as ``rst_n`` does, while ``cp_valid`` and ``cp_start`` fall on the second
-``clk`` edge of the reset.
+to open and one synchronous reset edge, about 3.5 ns). ``map_ready`` keeps its
+value until the first rising ``clk`` edge after ``rst_n`` is asserted and is
+low from that edge on. A tone taken at that edge is dropped with its symbol,
+as every symbol in flight is. ``cp_valid`` and ``cp_start`` fall on the second
+edge.
 ``ring_rst_n`` alone needs 4 ``ring_clk`` cycles (one to sample, two in the
 synchronizer, one synchronous reset edge) and the core's two-flop view of it
 fits inside them.

@@ -523,8 +523,8 @@ reset. Clock gates pass the clock while their domain is in reset, so every
 synchronous reset reaches its flops. In the core, the logic and its clock
 gates take the reset from a flop after the synchronizer, so that the
 asynchronous assertion of ``rst_n`` reaches flops only and never a gate's
-enable. Only ``map_ready`` is gated by the synchronizer's output directly,
-because it must fall at once. The minimum reset length of 6
+enable. ``map_ready`` is gated by the same flop, so
+that no output changes between clock edges. The minimum reset length of 6
 ``ring_clk`` cycles (48 ns) is derived in the interface description.
 
 Floorplan

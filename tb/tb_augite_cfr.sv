@@ -158,13 +158,46 @@ module tb_augite_cfr;
             fail($sformatf("map_ready %b cp_valid %b cp_start %b in or just after core reset", map_ready, cp_valid, cp_start));
     end
 
-    // map_ready falls as rst_n does, so that no tone is taken at the next clk edge.
-    // The check runs 1 ps after the fall.
+    // map_ready after rst_n falls
+    // It keeps its value up to the first rising clk edge after the fall and is low from that
+    // edge to the release, since the mapper samples it on clk edges only. The bench runs
+    // without delays, so a change away from a rising edge is one that no edge caused. A fall
+    // in the same step as a rising edge may take effect on that edge or the next.
+    realtime clk_rose_at = -1.0;
+    realtime ready_moved_at = -1.0;
+    int ready_holds_checked = 0;
+
+    always @(posedge clk)
+        clk_rose_at = $realtime;
+
+    always @(map_ready)
+        if ($realtime != clk_rose_at)
+            ready_moved_at = $realtime;
+
     always @(negedge rst_n)
         if ($realtime > 0.0) begin
-            #0.001;
-            if (map_ready !== '0)
-                fail($sformatf("map_ready %b 1 ps after rst_n fell", map_ready));
+            realtime fell_at;
+            bit on_edge;
+            fell_at = $realtime;
+            on_edge = clk_rose_at == fell_at;
+            if (!on_edge) begin
+                @(posedge clk);
+                on_edge = $realtime == fell_at;
+            end
+            if (on_edge)
+                @(posedge clk);
+            if (ready_moved_at > fell_at || (ready_moved_at == fell_at && !on_edge))
+                fail($sformatf("map_ready changed %0.3f ns after rst_n fell, before the next rising clk edge",
+                               ready_moved_at - fell_at));
+            ready_holds_checked++;
+
+            while (!rst_n) begin
+                @(negedge clk);
+                if (!rst_n && map_ready !== '0) begin
+                    fail($sformatf("map_ready %b in core reset after its first rising clk edge", map_ready));
+                    break;
+                end
+            end
         end
 
     always @(negedge ring_clk) begin
@@ -735,16 +768,17 @@ module tb_augite_cfr;
             test = "workload";
         $display("test %s", test);
         case (test)
-            "workload":      run_workload();
-            "back_to_back":  run_back_to_back();
-            "worst_map":     run_worst_map();
-            "crafted":       run_crafted();
-            "tables":        run_tables();
-            "core_reset":    run_core_reset();
-            "ring_reset":    run_ring_reset();
-            "reset_sweep":   run_reset_sweep();
-            "snapshot":      run_snapshot();
-            "malformed":     run_malformed();
+            "workload":       run_workload();
+            "back_to_back":   run_back_to_back();
+            "worst_map":      run_worst_map();
+            "crafted":        run_crafted();
+            "tables":         run_tables();
+            "core_reset":     run_core_reset();
+            "ring_reset":     run_ring_reset();
+            "reset_sweep":    run_reset_sweep();
+            "reset_in_cycle": run_reset_in_cycle();
+            "snapshot":       run_snapshot();
+            "malformed":      run_malformed();
             default: begin
                 fail($sformatf("unknown test %s", test));
                 finish_run();

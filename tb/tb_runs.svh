@@ -480,6 +480,49 @@
         check_counters("after both resets at their minimum length");
     endtask
 
+    // rst_n at points across one clk cycle while lane 0 takes tones: 1 ps after the rising
+    // edge, a quarter period in, on the falling edge, 1 ps after it, three quarters in and
+    // 1 ps before the next rising edge. The reset watch checks map_ready at each. After each
+    // release a whole symbol must come out, with the counters started again from zero.
+    task automatic run_reset_in_cycle();
+        realtime points [6];
+        start_case("tests/cases/workload");
+        load_tables();
+        configure();
+        points = '{0.001, clk_period / 4.0, clk_high, clk_high + 0.001, clk_high + clk_low / 2.0,
+                   clk_period - 0.001};
+        foreach (points[number]) begin
+            longint tones_before;
+            int holds_before;
+            string where;
+            where = $sformatf("rst_n %0.3f ns into a clk cycle", points[number]);
+
+            // a symbol cut inside its tones
+            tones_before = u_source.accepted_tones;
+            post_symbol(0, number % symbols[0]);
+            wait_tones(0, tones_before + 200 + 700 * number);
+            #(points[number]);
+            if (map_valid !== '1 || map_ready !== '1)
+                fail($sformatf("%s: map_valid %b map_ready %b, expected both high", where, map_valid, map_ready));
+            holds_before = ready_holds_checked;
+            rst_n = 1'b0;
+
+            // The mapper goes on offering tones up to the first rising edge, as one that has
+            // not yet seen the reset would, so that a tone is taken on that edge at every point.
+            @(posedge clk);
+            if (map_valid !== '1)
+                fail($sformatf("%s: no tone offered on the first rising edge", where));
+            assert_resets(1'b1, 1'b0);
+            release_resets(1'b1, 1'b0);
+            if (ready_holds_checked == holds_before)
+                fail($sformatf("%s: the reset watch did not check map_ready", where));
+
+            // traffic after the release
+            post_symbol(0, (number + 1) % symbols[0]);
+            check_counters({where, ", then a whole symbol"});
+        end
+    endtask
+
     // Symbol B waits in the other slot while A runs; a clip change and a ring reset
     // between B's map_start and its first pass must not reach B. A is the case's
     // first symbol of lane 0 and B its first of lane 1, with another profile.
