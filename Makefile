@@ -28,12 +28,23 @@ ROUTE_INPUTS := flow/config.mk $(SDC_FILE) flow/corners.tcl flow/dont_use.tcl fl
                 flow/clock_report.tcl flow/risk_paths.tcl flow/cells.tcl flow/route_image.tcl flow/fast_hold.tcl \
                 flow/clock_arrivals.tcl flow/clock_plan.tcl flow/clock_balance.tcl
 GDS_INPUTS := flow/gds.py
+
+# The layout was made from the RTL as it stood before the change in LAYOUT_PATCH, and that change
+# is made on the routed database as an ECO of the frozen design (the mend stage), so that its
+# placement, clock trees and routes stay. Synthesis of the current RTL gives the netlist that
+# the ECO and sign-off compare with.
+LAYOUT_PATCH := eco/map_ready.patch
+MEND_INPUTS := $(LAYOUT_PATCH) flow/eco.tcl flow/eco_logic.tcl flow/eco_place.tcl flow/eco_timing.tcl \
+               flow/clock_arrivals.tcl flow/fast_hold.tcl scripts/eco_cones.py scripts/eco_netlist.py \
+               scripts/eco_pair.py tools/eco_points.sh
 SYNTH_KEY := $(call hash,$(SYNTH_INPUTS),$(LANES) $(MACROS))
-FLOORPLAN_KEY := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
+LAYOUT_SYNTH_KEY := $(call hash,$(SYNTH_INPUTS) $(LAYOUT_PATCH),$(LANES) $(MACROS))
+FLOORPLAN_KEY := $(call hash,$(FLOORPLAN_INPUTS),$(LAYOUT_SYNTH_KEY))
 PLACE_KEY := $(call hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY) $(PLACE_DENSITY))
 SCAN_KEY := $(call hash,$(SCAN_INPUTS),$(PLACE_KEY))
 CTS_KEY := $(call hash,$(CTS_INPUTS),$(SCAN_KEY) $(HOLD_MARGIN) $(MAX_SKEW) $(CLOCK_STRUCTURE))
-ROUTE_KEY := $(call hash,$(ROUTE_INPUTS),$(CTS_KEY))
+ROUTING_KEY := $(call hash,$(ROUTE_INPUTS),$(CTS_KEY))
+ROUTE_KEY := $(call hash,$(MEND_INPUTS),$(ROUTING_KEY) $(SYNTH_KEY))
 GDS_KEY := $(call hash,$(GDS_INPUTS),$(ROUTE_KEY))
 
 STAGES := $(BUILD)/$(DESIGN_NAME)
@@ -42,14 +53,20 @@ FLOORPLAN_DIR := $(STAGES)/floorplan-$(FLOORPLAN_KEY)
 PLACE_DIR := $(STAGES)/place-$(PLACE_KEY)
 SCAN_DIR := $(STAGES)/scan-$(SCAN_KEY)
 CTS_DIR := $(STAGES)/cts-$(CTS_KEY)
-ROUTE_DIR := $(STAGES)/route-$(ROUTE_KEY)
+ROUTING_DIR := $(STAGES)/route-$(ROUTING_KEY)
+ROUTE_DIR := $(STAGES)/mend-$(ROUTE_KEY)
 GDS_DIR := $(STAGES)/gds-$(GDS_KEY)
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+LAYOUT_TREE := $(STAGES)/layout-rtl-$(LAYOUT_SYNTH_KEY)
+LAYOUT_SYNTH_DIR := $(STAGES)/synth-layout-$(LAYOUT_SYNTH_KEY)
+LAYOUT_NETLIST := $(LAYOUT_SYNTH_DIR)/$(DESIGN_NAME).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB := $(PLACE_DIR)/place.odb
 PLACED_DEF := $(PLACE_DIR)/$(DESIGN_NAME).def
 SCAN_DB := $(SCAN_DIR)/scan.odb
 CTS_DB := $(CTS_DIR)/cts.odb
+ROUTING_DB := $(ROUTING_DIR)/route.odb
+ROUTING_DEF := $(ROUTING_DIR)/$(DESIGN_NAME).def
 ROUTE_DB := $(ROUTE_DIR)/route.odb
 ROUTED_DEF := $(ROUTE_DIR)/$(DESIGN_NAME).def
 GDS := $(GDS_DIR)/$(DESIGN_NAME).gds
@@ -86,8 +103,8 @@ check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
 check-route: $(ROUTE_DB)
-	$(PYTHON) scripts/check_route.py $(ROUTE_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py $(ROUTE_DIR)
+	$(PYTHON) scripts/check_route.py $(ROUTE_DIR) eco.log
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py $(ROUTE_DIR) eco.log timing.log
 
 unit-targets:
 	$(MAKE) -C tests/unit/targets
@@ -142,11 +159,19 @@ signoff: final bumps handoff integration-tables
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
+# RTL of the layout: the synthesis inputs with LAYOUT_PATCH taken back
+$(LAYOUT_TREE)/.reverted: $(LAYOUT_PATCH) $(SYNTH_INPUTS)
+	rm -rf $(LAYOUT_TREE)
+	mkdir -p $(LAYOUT_TREE)
+	cp --parents -t $(LAYOUT_TREE) $(SYNTH_INPUTS)
+	patch -R -p1 -s -d $(LAYOUT_TREE) < $(LAYOUT_PATCH)
+	touch $@
+
 # GDS: the routed DEF with the kit's cell layouts
 $(GDS): $(ROUTE_DB) | $(GDS_DIR)
 	DEF_FILE=$(ROUTED_DEF) GDS_FILE=$@ $(PYTHON_EXE) flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(GDS_DIR)/gds.log; rm -f $@; exit 1; }
 	grep -E "^gds:" $(GDS_DIR)/gds.log
 
-$(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR):
+$(SCAN_DIR) $(CTS_DIR) $(ROUTING_DIR) $(ROUTE_DIR) $(GDS_DIR) $(LAYOUT_SYNTH_DIR):
 	mkdir -p $@

@@ -1,4 +1,4 @@
-# ECO: the late change's cones on the frozen routed database, placed and routed around what stays
+# ECO: changed cones on a routed database, placed and routed around what stays
 
 source flow/corners.tcl
 read_db $::env(ROUTE_DB)
@@ -38,8 +38,26 @@ global_route -start_incremental
 source $::env(ECO_PATCH)
 source flow/eco_logic.tcl
 source flow/eco_place.tcl
-source flow/eco_clocks.tcl
-source flow/eco_scan.tcl
+
+# A change of the frozen design's own logic leaves the clock point and its spare gates to the
+# late change, so it may bring no register or clock gate.
+# The placement opened the late change's reserve, which is closed again for it.
+if {[info exists ::env(ECO_FROZEN_DESIGN)]} {
+    if {[llength $eco_clocks] > 0} {
+        error "eco: a change of the frozen design brings [llength $eco_clocks] clocked cells"
+    }
+    foreach inst $eco_new_cells {
+        set box [$inst getBBox]
+        if {[$box xMax] > [lindex $reserve_box 0] && [$box xMin] < [lindex $reserve_box 2]
+            && [$box yMax] > [lindex $reserve_box 1] && [$box yMin] < [lindex $reserve_box 3]} {
+            error "eco: [$inst getName] of a change of the frozen design lies in the reserve"
+        }
+    }
+    odb::dbBlockage_create $block {*}$reserve_box
+} else {
+    source flow/eco_clocks.tcl
+    source flow/eco_scan.tcl
+}
 
 # The constraints find the crossings' registers by pattern, so they are read again to take in
 # the new ones.

@@ -14,9 +14,10 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: check_route.py ROUTE_DIR")
+    if len(sys.argv) not in (2, 3):
+        raise SystemExit("usage: check_route.py ROUTE_DIR [LOG]")
     folder = Path(sys.argv[1])
+    log_name = sys.argv[2] if len(sys.argv) == 3 else "route.log"
     failures = []
 
     # unrouted nets
@@ -32,11 +33,11 @@ def main():
     # A clean checker leaves an empty report, so the count that the stage printed must agree.
     text = read(folder / "drc.rpt")
     violations = len(re.findall(r"^\s*violation type:", text, re.MULTILINE))
-    found = re.search(r"^route: (\d+) router violations with the fill", read(folder / "route.log"), re.MULTILINE)
+    found = re.search(r"^(route|eco): (\d+) router violations with the fill", read(folder / log_name), re.MULTILINE)
     if not found:
-        raise SystemExit("check_route: route.log has no count of router violations")
-    if int(found.group(1)) != violations:
-        raise SystemExit(f"check_route: drc.rpt lists {violations} violations, route.log counts {found.group(1)}")
+        raise SystemExit(f"check_route: {log_name} has no count of router violations")
+    if int(found.group(2)) != violations:
+        raise SystemExit(f"check_route: drc.rpt lists {violations} violations, {log_name} counts {found.group(2)}")
     if violations:
         failures.append(f"{violations} router violations")
 
