@@ -81,3 +81,31 @@ eco-reset-x: $(ECO_DB)
 	$(MAKE) reset-x GATESIM_DIR=$(ECO_DIR)/gatesim GATESIM_NETLIST=$(ECO_ROUTED_NETLIST)
 
 eco-gate-sim: eco-scan-shift eco-reset-x
+
+# ECO of the frozen design: the change of LAYOUT_PATCH on the routed database, from the netlists of
+# the RTL before and after it
+MEND_POINTS := $(ROUTE_DIR)/points.txt
+MEND_LOGIC := $(ROUTE_DIR)/patch.tcl
+ROUTING_NETLIST := $(ROUTING_DIR)/$(DESIGN_NAME).v
+
+$(MEND_LOGIC): $(NETLIST) $(LAYOUT_NETLIST) $(ROUTING_DB) | $(ROUTE_DIR)
+	$(PYTHON) scripts/eco_pair.py $(LAYOUT_NETLIST) $(NETLIST) $(ROUTE_DIR)/frozen_paired.v \
+	    $(ROUTE_DIR)/patched_paired.v --lef $(ECO_LEF)
+	PYTHON=$(PYTHON) EQUIVALENCE="$(EQUIVALENCE)" tools/eco_points.sh $(ROUTE_DIR)/frozen_paired.v \
+	    $(ROUTE_DIR)/patched_paired.v $(ROUTE_DIR)/points $(MEND_POINTS)
+	$(PYTHON) scripts/eco_cones.py $(LAYOUT_NETLIST) $(ROUTE_DIR)/patched_paired.v $(ROUTING_NETLIST) \
+	    --points $(MEND_POINTS) --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --output $@
+
+$(ROUTE_DB): $(MEND_LOGIC) $(ROUTING_DB) | $(ROUTE_DIR)
+	ROUTE_DB=$(ROUTING_DB) RESULTS_DIR=$(ROUTE_DIR) ECO_PATCH=$(MEND_LOGIC) ECO_FROZEN_DESIGN=1 \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/eco.tcl > $(ROUTE_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/eco.log; rm -f $@; exit 1; }
+	RESULTS_DIR=$(ROUTE_DIR) FROZEN_DIR=$(ROUTING_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/eco_timing.tcl \
+	    > $(ROUTE_DIR)/timing.log 2>&1 || { tail -20 $(ROUTE_DIR)/timing.log; rm -f $@; exit 1; }
+	DEF_FILE=$(ROUTED_DEF) IMAGE_FILE=$(ROUTE_DIR)/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/route_image.tcl > $(ROUTE_DIR)/image.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/image.log; rm -f $@; exit 1; }
+	RESULTS_DIR=$(ROUTE_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/fast_hold.tcl > $(ROUTE_DIR)/fast.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/fast.log; rm -f $@; exit 1; }
+	cat $(ROUTE_DIR)/timing.txt
+	grep -h -E "^(eco|eco_timing|cells|fast):" $(ROUTE_DIR)/eco.log $(ROUTE_DIR)/timing.log $(ROUTE_DIR)/fast.log
