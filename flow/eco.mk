@@ -19,13 +19,17 @@ ECO_INPUTS := $(ECO_PATCH) flow/eco.tcl flow/eco_logic.tcl flow/eco_place.tcl fl
               flow/eco_scan.tcl flow/eco_timing.tcl flow/clock_arrivals.tcl scripts/eco_cones.py scripts/eco_netlist.py \
               scripts/eco_pair.py tools/eco_points.sh
 ECO_SYNTH_KEY := $(call hash,$(ECO_SYNTH_INPUTS),$(LANES) $(MACROS))
-ECO_KEY := $(call hash,$(ECO_INPUTS),$(ECO_SYNTH_KEY) $(ROUTE_KEY) $(ECO_SPARE_REACH) \
+ECO_LAYOUT_SYNTH_KEY := $(call hash,$(ECO_SYNTH_INPUTS) $(LAYOUT_PATCH),$(LANES) $(MACROS))
+ECO_KEY := $(call hash,$(ECO_INPUTS),$(ECO_SYNTH_KEY) $(ECO_LAYOUT_SYNTH_KEY) $(ROUTE_KEY) $(ECO_SPARE_REACH) \
                                       $(ECO_MAX_DISPLACEMENT))
 ECO_GDS_KEY := $(call hash,$(GDS_INPUTS),$(ECO_KEY))
 ECO_SYNTH_DIR := $(ECO_STAGES)/synth-$(ECO_SYNTH_KEY)
 ECO_DIR := $(ECO_STAGES)/eco-$(ECO_KEY)
 ECO_GDS_DIR := $(ECO_STAGES)/gds-$(ECO_GDS_KEY)
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_LAYOUT_TREE := $(ECO_STAGES)/layout-rtl-$(ECO_LAYOUT_SYNTH_KEY)
+ECO_LAYOUT_SYNTH_DIR := $(ECO_STAGES)/synth-layout-$(ECO_LAYOUT_SYNTH_KEY)
+ECO_LAYOUT_NETLIST := $(ECO_LAYOUT_SYNTH_DIR)/$(DESIGN_NAME).v
 ECO_POINTS := $(ECO_DIR)/points.txt
 ECO_LOGIC := $(ECO_DIR)/patch.tcl
 ECO_DB := $(ECO_DIR)/route.odb
@@ -64,6 +68,16 @@ $(ECO_TREE)/.patched: $(ECO_PATCH) $(ECO_TRACKED)
 	for entry in $(abspath ..)/*; do \
 	    [ -e $(ECO_STAGES)/$${entry##*/} ] || ln -s $$entry $(ECO_STAGES)/; \
 	done
+	touch $@
+
+# The new cones come from the patch on the layout's RTL (LAYOUT_PATCH taken back), whose
+# synthesis is built like the layout's own, so that they reuse the routed netlist's structure as
+# they did on the frozen layout before the frozen design's ECO. That ECO's gate stays as it is.
+$(ECO_LAYOUT_TREE)/.reverted: $(ECO_TREE)/.patched $(LAYOUT_PATCH)
+	rm -rf $(ECO_LAYOUT_TREE)
+	mkdir -p $(ECO_LAYOUT_TREE)
+	cd $(ECO_TREE) && cp --parents -t $(abspath $(ECO_LAYOUT_TREE)) rtl/*.sv $(SDC_FILE) tools/synth.tcl flow/config.mk
+	patch -R -p1 -s -d $(ECO_LAYOUT_TREE) < $(LAYOUT_PATCH)
 	touch $@
 
 # final views under the fixed names that the ECO's sign-off configuration reads
@@ -111,7 +125,7 @@ signoff-eco: $(ECO_TREE)/.patched eco-final eco-handoff
 # what CI runs after the ECO's bench
 eco-test: unit-eco-moves eco-final eco-moves eco-check-route eco-equiv eco-early
 
-$(ECO_SYNTH_DIR) $(ECO_DIR) $(ECO_GDS_DIR):
+$(ECO_SYNTH_DIR) $(ECO_LAYOUT_SYNTH_DIR) $(ECO_DIR) $(ECO_GDS_DIR):
 	mkdir -p $@
 
 include tools/eco.mk
