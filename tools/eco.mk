@@ -14,14 +14,22 @@ $(ECO_NETLIST): | $(ECO_TREE)/.patched $(ECO_SYNTH_DIR)
 	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[02]|^cells|^registers|^area|^worst" $(ECO_SYNTH_DIR)/synth.log
 
+# the same on the layout's RTL
+$(ECO_LAYOUT_NETLIST): | $(ECO_LAYOUT_TREE)/.reverted $(ECO_LAYOUT_SYNTH_DIR)
+	cd $(ECO_LAYOUT_TREE) && SYNTH_DIR=$(abspath $(ECO_LAYOUT_SYNTH_DIR)) RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" \
+	    $(SYNTH) tools/synth.tcl > $(abspath $(ECO_LAYOUT_SYNTH_DIR))/synth.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[02]|^cells|^registers|^area|^worst" $(ECO_LAYOUT_SYNTH_DIR)/synth.log
+
 # compare points that the patch changes, and the cones that the routed database lacks
-$(ECO_LOGIC): $(ECO_NETLIST) $(NETLIST) $(ROUTE_DB) scripts/eco_cones.py scripts/eco_netlist.py \
+# Both netlists are of the layout's RTL, the one that the routed database was made from.
+$(ECO_LOGIC): $(ECO_LAYOUT_NETLIST) $(LAYOUT_NETLIST) $(ROUTE_DB) scripts/eco_cones.py scripts/eco_netlist.py \
               scripts/eco_pair.py tools/eco_points.sh | $(ECO_DIR)
-	$(PYTHON) scripts/eco_pair.py $(NETLIST) $(ECO_NETLIST) $(ECO_DIR)/frozen_paired.v $(ECO_DIR)/patched_paired.v \
+	$(PYTHON) scripts/eco_pair.py $(LAYOUT_NETLIST) $(ECO_LAYOUT_NETLIST) $(ECO_DIR)/frozen_paired.v $(ECO_DIR)/patched_paired.v \
 	    --lef $(ECO_LEF)
 	PYTHON=$(PYTHON) EQUIVALENCE="$(EQUIVALENCE)" tools/eco_points.sh $(ECO_DIR)/frozen_paired.v \
 	    $(ECO_DIR)/patched_paired.v $(ECO_DIR)/points $(ECO_POINTS)
-	$(PYTHON) scripts/eco_cones.py $(NETLIST) $(ECO_DIR)/patched_paired.v $(ROUTED_NETLIST) --points $(ECO_POINTS) \
+	$(PYTHON) scripts/eco_cones.py $(LAYOUT_NETLIST) $(ECO_DIR)/patched_paired.v $(ROUTED_NETLIST) --points $(ECO_POINTS) \
 	    --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --output $@
 
 # the ECO stage on the frozen routed database, its picture and fast-corner hold
