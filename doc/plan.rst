@@ -828,3 +828,25 @@ wires and are routed again incrementally, then the fill returns.
 ``scripts/check_eco_moves.py`` compares the ECO's DEF with the frozen one and
 counts every frozen cell that moved, changed master or went away, the dead
 gates of the replaced cones among them, against 3% of the frozen cells.
+
+Changes of the frozen design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of the frozen design's own RTL goes onto its routed database by the
+same stage, so that the placement, the clock trees and the routes stay. A new
+run would not keep them: with ``map_ready`` gated by the registered core
+reset, synthesis gave 528 cells fewer with the arithmetic mapped anew, the
+taps' loads moved, and the port registers came out 27.3 ps apart against our
+bound of 21 ps (run record r14).
+
+``rtl/`` holds the RTL as it is now, and ``eco/map_ready.patch`` the change
+since the layout was made. The layout's synthesis runs on a copy of the RTL
+with the patch taken back and gives the layout's netlist again, so floorplan
+to routing rebuild the same routed layout. The mend stage then compares that
+netlist with the synthesis of ``rtl/``, copies the changed cones into the
+routed database like the ECO stage above, and writes the folder that the
+final views, the checks and the late change read. It may add no register or
+clock gate, so the clock point and the chains stay for the late change, and
+it closes the late change's reserve again. For ``map_ready`` that is one AND2
+beside the port's output buffer, fed by the ready flop and ``core_reset``,
+with two gates of the old cone removed.
