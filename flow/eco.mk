@@ -81,7 +81,7 @@ $(ECO_LAYOUT_TREE)/.reverted: $(ECO_TREE)/.patched $(LAYOUT_PATCH)
 	touch $@
 
 # final views under the fixed names that the ECO's sign-off configuration reads
-eco-final: $(ECO_GDS) final
+eco-final: $(ECO_GDS) $(ECO_NETLIST) final
 	mkdir -p $(ECO_FINAL_DIR)
 	cp $(ECO_NETLIST) $(ECO_FINAL_DIR)/$(DESIGN_NAME)_synth.v
 	cp $(ECO_DEF) $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
