@@ -39,6 +39,9 @@ r13    9fa7d61  sign-off       1      111,187  53,024      +15.1    0     +13.8 
 r13    9fa7d61  ECO, route     1      112,418  53,024      +8.6     0     +7.0    n/a       0
 r13    9fa7d61  ECO sign-off   1      112,418  53,024      +12.9    0     +13.0   n/a       0
 r13    99b219c  ECO, route     1      112,438  53,024      +5.7     0     +12.8   n/a       0
+r14    4390952  route          1      112,111  53,024      +5.7     0     +6.3    1         0
+r14    3951f53  mend, route    1      111,186  53,024      +10.6    0     +7.2    n/a       0
+r14    3951f53  ECO, route     1      112,437  53,024      +1.9     0     +12.6   n/a       0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -73,7 +76,11 @@ fresh clone of 9fa7d61, where the frozen design ended in SIGNOFF PASS and the
 ECO in SIGNOFF FAIL on its goal of no resized frozen cell (everything else
 passed); its ECO route rows are the ECO stage's own timing with hold from
 the fast-corner session, the last (attempt F of the record) for the ECO
-without the resized clock point buffer. The r04
+without the resized clock point buffer. r14 is "map_ready on clock edges, as
+an ECO of the frozen design": its 4390952 row is the new run of the frozen
+design that was not kept, its mend row the frozen design's ECO on the routed
+database of r12, and its ECO row the late change on that database, each with
+hold from the fast corner's own session. The r04
 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
