@@ -126,3 +126,61 @@ the builder's structure routes with the current flow and RTL::
 
 That build came before the mend stage, from the new RTL, and went no further
 than routing.
+
+The recorded sign-off run
+-------------------------
+
+``make signoff PYTHON=/usr/bin/python3`` ran in a fresh clone of commit
+7ee64bc with ``build/`` empty. The flow rebuilt the routing stage's DEF of
+r12 byte for byte and the mend stage as above, and our own checks of the
+frozen design passed (``check_route`` and ``check_targets: all targets
+met``, equivalence from any power-up and from the resets, the probe, scan
+shift and four-state reset). The sign-off command gave::
+
+  PASS  slack        42 of 42 items passed, 2230 s
+  PASS  bench        15 of 15 items passed, 2461 s
+  PASS  clocks       16 of 16 items passed, 3681 s
+  PASS  power        4 of 4 items passed, 3972 s
+  PASS  rtl          7 of 7 items passed, 4247 s
+  PASS  gatesim      22 of 22 items passed, 5895 s
+  FAIL  equiv        5 of 6 items passed, 6456 s
+          fail macros: 9 of 2113 macro inputs differ from the synthesised netlist: gen_lane[0].u_lane.u_updater.u_phase.u_macro/clk, ...
+          note: 5 registers of the final netlist have no partner: gen_lane[0].u_lane.u_transform.u_clock_gate.u_icg_second_south_1, ...
+  PASS  drc          3 of 3 items passed, 7456 s
+  PASS  mutants      2 of 2 items passed, 7458 s
+  SIGNOFF FAIL augite_cfr (not signed off): 27 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The nine inputs are the clock pins of seven transform memories and the phase
+table, which take their clock from four copies of the transform's and the
+updater's clock gates. The equiv check compares the final netlist with
+``files.synth``, now the synthesis of the current RTL, while the layout
+comes from the layout's synthesis, and it found no partner for the copies.
+On r13's run, where both were the same synthesis, the check passed. The
+ECO's layout has the same copies and the same kind of pairing (the current
+RTL's synthesis against a layout of the layout's RTL), and
+``signoff run signoff/augite_cfr_eco.toml --only equiv`` on the ECO of CI's
+clone passed 6 of 6, so the cause is not yet understood. The rtl check,
+which proves the same final netlist against the RTL, passed. The item stands
+in ``signoff/pending`` as ``augite_cfr:equiv:macros``.
+
+The other figures repeat r13's: setup +15.1 ps and hold +13.8 ps over all
+corners, ``clock_latency_ns`` 0.3248, ``port_skew_ns`` 0.0234, 142.62 mW in
+all with 10.28 mW of clock power, IR drop 2.11%, mutants 28 of 30 and
+control mutants 20 of 20. The ECO's part of the run started after the frozen
+design's and had not ended when this record was written, so no record is
+committed. ``.ci/run`` with an empty ``HOME`` in another fresh clone of
+7ee64bc passed in 1,995 s beside it; an earlier clone of 2936744 stopped at
+``eco-final``, which copied the patched synthesis without waiting for it.
+
+Not checked
+-----------
+
+* ``core_reset`` samples the synchronizer's output, which ``rst_n`` sets
+  asynchronously, and now drives ``map_ready`` through one gate. An
+  assertion close to a ``clk`` edge can leave that flop metastable, and the
+  port with it. No check measures this.
+* The testbench's check that ``map_ready`` holds until the next edge assumes
+  a simulation without delays. On a netlist with delays every change would
+  look as if it came between edges.
+* The ECO's setup (+1.9 ps) is below its repair margin of 5 ps; sign-off's
+  own figure for this ECO is not known yet.
