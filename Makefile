@@ -135,6 +135,7 @@ final: $(GDS)
 	cp $(NETLIST) $(FINAL_DIR)/$(DESIGN_NAME)_synth.v
 	cp $(ROUTED_DEF) $(FINAL_DIR)/$(DESIGN_NAME).def
 	cp $(GDS) $(FINAL_DIR)/$(DESIGN_NAME).gds
+	cp $(ROUTING_DEF) $(FINAL_DIR)/$(DESIGN_NAME)_layout.def
 
 # bump feed points for the IR-drop check, from the routed grid
 bumps: final

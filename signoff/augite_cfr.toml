@@ -61,6 +61,16 @@ synth = "build/augite_cfr/final/augite_cfr_synth.v"
 def = "build/augite_cfr/final/augite_cfr.def"
 gds = "build/augite_cfr/final/augite_cfr.gds"
 
+# The frozen design's ECO against the routed layout that it starts from (make final copies it):
+# the outline, pins and placement stay, and the two gates of map_ready's old cone are removed,
+# as the ECO stage lists them in its frozen_except.toml. The start layout also lets the
+# equivalence check pair the clock-gate copies with the gates of the current RTL's synthesis.
+[frozen]
+start = "build/augite_cfr/final/augite_cfr_layout.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+except = ["_145607_", "rebuffer13640"]
+reason = "the gates of map_ready's old cone go once nothing reads them"
+
 # scan is stitched after placement; the RTL has the ports with the outputs tied low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
