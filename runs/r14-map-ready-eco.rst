@@ -159,16 +159,30 @@ On r13's run, where both were the same synthesis, the check passed. The
 ECO's layout has the same copies and the same kind of pairing (the current
 RTL's synthesis against a layout of the layout's RTL), and
 ``signoff run signoff/augite_cfr_eco.toml --only equiv`` on the ECO of CI's
-clone passed 6 of 6, so the cause is not yet understood. The rtl check,
-which proves the same final netlist against the RTL, passed. The item stands
-in ``signoff/pending`` as ``augite_cfr:equiv:macros``.
+clone passed 6 of 6. The ECO's configuration differs in one respect: its
+``[frozen]`` table names the layout that it starts from. A trial copy of the
+frozen design's configuration with such a table, naming the routing stage's
+DEF and allowing the two removed gates, passed equiv 6 of 6 and frozen 5 of 5
+on the same clone. Commit d9e04dd makes that the configuration (``make
+final`` copies the start layout), and ``signoff run --only equiv,frozen``
+on CI's clone brought to that commit gave::
+
+  PASS  frozen       5 of 5 items passed, 372 s
+          note: placement: frozen.except allows 2 changes
+  FAIL  equiv        6 of 7 items passed, 425 s
+          fail pending/macros: nothing fails under the pending row augite_cfr:equiv:macros: remove the row
+
+Every item of the check passed, and the one failure is the pending row for
+the macros, which the commit after d9e04dd removes. That is a partial run. The rtl check, which proves the same final netlist
+against the RTL, passed in the whole run.
 
 The other figures repeat r13's: setup +15.1 ps and hold +13.8 ps over all
 corners, ``clock_latency_ns`` 0.3248, ``port_skew_ns`` 0.0234, 142.62 mW in
 all with 10.28 mW of clock power, IR drop 2.11%, mutants 28 of 30 and
 control mutants 20 of 20. The ECO's part of the run started after the frozen
-design's and had not ended when this record was written, so no record is
-committed. ``.ci/run`` with an empty ``HOME`` in another fresh clone of
+design's and had not ended when this record was written. No record is
+committed, and the recorded run is to be made again with the new
+configuration. ``.ci/run`` with an empty ``HOME`` in another fresh clone of
 7ee64bc passed in 1,995 s beside it; an earlier clone of 2936744 stopped at
 ``eco-final``, which copied the patched synthesis without waiting for it.
 
