@@ -179,9 +179,11 @@ against the RTL, passed in the whole run.
 The other figures repeat r13's: setup +15.1 ps and hold +13.8 ps over all
 corners, ``clock_latency_ns`` 0.3248, ``port_skew_ns`` 0.0234, 142.62 mW in
 all with 10.28 mW of clock power, IR drop 2.11%, mutants 28 of 30 and
-control mutants 20 of 20. The ECO's part of the run started after the frozen
-design's and had not ended when this record was written. No record is
-committed, and the recorded run is to be made again with the new
+control mutants 20 of 20. In the ECO's part our own checks passed, and the
+sign-off command had passed lock, size, structure, design, placement,
+crossings, frozen (5 of 5), bench (16 of 16), lvs and grid, with nothing
+failed, when the run was stopped after 1,389 s of it to land this work. No
+record is committed, and the recorded run is to be made again with the new
 configuration. ``.ci/run`` with an empty ``HOME`` in another fresh clone of
 7ee64bc passed in 1,995 s beside it; an earlier clone of 2936744 stopped at
 ``eco-final``, which copied the patched synthesis without waiting for it.
