@@ -42,6 +42,8 @@ r13    99b219c  ECO, route     1      112,438  53,024      +5.7     0     +12.8 
 r14    4390952  route          1      112,111  53,024      +5.7     0     +6.3    1         0
 r14    3951f53  mend, route    1      111,186  53,024      +10.6    0     +7.2    n/a       0
 r14    3951f53  ECO, route     1      112,437  53,024      +1.9     0     +12.6   n/a       0
+r15    2eeb274  sign-off       1      111,186  53,024      +15.1    0     +13.8   n/a       0
+r15    2eeb274  ECO sign-off   1      112,437  53,024      +6.5     0     +12.9   n/a       0
 =====  =======  =============  =====  =======  ==========  =======  ====  ======  ========  ===
 
 Area is the synthesized cell and memory area for synthesis and the core area
@@ -80,7 +82,11 @@ without the resized clock point buffer. r14 is "map_ready on clock edges, as
 an ECO of the frozen design": its 4390952 row is the new run of the frozen
 design that was not kept, its mend row the frozen design's ECO on the routed
 database of r12, and its ECO row the late change on that database, each with
-hold from the fast corner's own session. The r04
+hold from the fast corner's own session. r15 is "Recorded sign-off run of commit 2eeb274":
+its rows are the sign-off command's worst setup and hold over all corners
+in the recorded ``make signoff`` of a fresh clone, where the ECO ended in
+SIGNOFF PASS and the frozen design in SIGNOFF FAIL on the equiv check's
+memory inputs alone. The r04
 figures are the sign-off command's worst setup (a scan lockup
 path in ``func``) and worst hold (the ring reset pin in ``shift``) over all
 corners; every functional path else meets.
