@@ -53,10 +53,12 @@ files, three times, the last with the pending row below::
   signoff run signoff/augite_cfr.toml -j 4 --only equiv   PASS  equiv  6 of 6 items passed, 186 s
           note: nothing fails under the pending row augite_cfr:equiv:macros in signoff 1.6d: remove the row if its fault is mended
 
-There only the scan lockup latch is left without a partner, which the
-``[[inserted]]`` table allows. The same netlists are therefore proved equal
-when the check runs alone and not when it runs in the whole run, and nothing
-in the design or the configuration differs between the two. We take this as
+In these runs only the scan lockup latch is left without a partner, which
+the ``[[inserted]]`` table allows. In the whole run the check ended after
+6,683 s, just after the gate-level simulation check, but run beside that
+check (``--only gatesim,equiv``) it passed as well, in 244 s. The same
+netlists are therefore proved equal in partial runs and not in the whole
+run, and nothing in the design or the configuration differs between them. We take this as
 a fault of the sign-off command. The item stands in ``signoff/pending`` with
 a reason that starts with ``tool:``, and ``make equiv`` stands in for it: it
 proves each copy's enable equal to its gate's, folds the copies into their
@@ -113,7 +115,7 @@ Not run
   SIGNOFF PASS for the frozen design.
 * The whole run was not repeated to see whether the equiv failure comes
   back every time. Two whole runs (7ee64bc and this one) failed alike, and
-  four runs of the check alone passed (one in run record r14, three here).
+  five partial runs of the check passed (one in run record r14, four here).
   The ECO's equiv check, run alone from its patched copy with the new
   pending file, passed 6 of 6 as in the whole run, so the row does not
   reach the ECO.
